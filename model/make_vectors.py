@@ -167,7 +167,7 @@ def statistics():
 def coverage_gaps(formats, patterns, modes, per_slice):
     gaps = []
     for index, slice_formats in enumerate(per_slice):
-        gaps += [f"slice {index} format {fmt}" for fmt in (0, 1, 2, 3, 7) if not slice_formats[fmt]]
+        gaps += [f"slice {index} format {fmt}" for fmt in (*range(model.TRIAL_COUNT), 7) if not slice_formats[fmt]]
     gaps += [f"pattern case {case}" for case in range(4) if not patterns[case]]
     gaps += [f"mode {mode}" for mode in range(4) if not modes[mode]]
     return gaps

@@ -4,7 +4,7 @@
 import sys
 from typing import NamedTuple
 
-TRIAL_COUNT = 4
+TRIAL_COUNT = 3
 CANDIDATE_MAX = 6
 FORMAT_RESERVED = 6
 FORMAT_BITPLANE = 7

@@ -178,7 +178,7 @@ def test_every_candidate_occurs():
     for index in range(make_vectors.SLICE_COUNT):
         words = read_words(f"slice{index}_segments.hex", 128)
         formats = {model.segment_format(word & ((1 << 64) - 1)) for word in words}
-        assert formats == {0, 1, 2, 3, model.FORMAT_BITPLANE}
+        assert formats == set(range(model.TRIAL_COUNT)) | {model.FORMAT_BITPLANE}
 
 
 def test_fallback_cases_and_modes_occur():
