@@ -1,0 +1,98 @@
+# rfc_top, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+set core_period 937.5
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+create_clock -name sensor_clk -period 20000 [get_ports sensor_clk]
+
+# OpenSTA passes no edge through an ICG whose enable is a constant, and test_mode
+# holds the sensor clock gate open here. The gated clock is restarted on the gate's
+# output, so the sensor's reference pin is timed and checked against its Liberty.
+set sensor_gate [get_cells -filter "ref_name =~ ICG*" *sensor_clock_gate*]
+create_generated_clock -name sensor_ref_clk -source [get_ports sensor_clk] -divide_by 1 \
+  [get_pins -of_objects $sensor_gate -filter "direction == output"]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation: 5% on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Functional mode: scan shift and test mode are off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# North edge, core_clk
+set core_outside [at_mean_arrival core_clk]
+set north_inputs [get_ports -filter "direction == input" north*]
+set north_outputs [get_ports -filter "direction == output" north*]
+set_input_delay {*}$core_outside -max 470 $north_inputs
+set_input_delay {*}$core_outside -min 0 $north_inputs
+set_output_delay {*}$core_outside -max 470 $north_outputs
+set_output_delay {*}$core_outside -min 0 $north_outputs
+
+# South edge, core_clk
+set south_inputs [get_ports -filter "direction == input" south*]
+set south_outputs [get_ports -filter "direction == output" south*]
+set_input_delay {*}$core_outside -max 330 $south_inputs
+set_input_delay {*}$core_outside -min 0 $south_inputs
+set_output_delay {*}$core_outside -max 330 $south_outputs
+set_output_delay {*}$core_outside -min 0 $south_outputs
+
+# Register port, reg_clk
+set reg_outside [at_mean_arrival reg_clk]
+set csr_inputs [get_ports -filter "direction == input" csr_*]
+set csr_outputs [get_ports -filter "direction == output" csr_*]
+set_input_delay {*}$reg_outside -max 2500 $csr_inputs
+set_input_delay {*}$reg_outside -min 0 $csr_inputs
+set_output_delay {*}$reg_outside -max 2500 $csr_outputs
+set_output_delay {*}$reg_outside -min 0 $csr_outputs
+
+# Scan ports, core_clk. The chains only move data in the shift mode. scan_in lies on
+# the north edge and scan_out on the south edge, so each takes its edge's budget.
+set_input_delay {*}$core_outside -max 470 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 330 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Resets
+# Each reset pin is asynchronous and goes only to the two-flop synchronizer of its
+# own domain. The bound keeps the pin-to-synchronizer wire within one core period,
+# and there is no hold relation to a clock that the pin does not have.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+set sensor_outside [at_mean_arrival sensor_clk]
+set_input_delay {*}$sensor_outside 0 [get_ports sensor_rst_n]
+foreach reset {core_rst_n reg_rst_n sensor_rst_n} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports $reset]
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# Clock domain crossings
+# core_clk, reg_clk and sensor_clk are asynchronous. Every path between them
+# ends in a two-flop synchronizer or is held data qualified by one, so it is bounded
+# to one core period instead of being timed at the clocks' phases, and has no hold
+# check because no edge of one clock is related to the other.
+foreach {launch capture} {
+  reg_clk core_clk
+  core_clk reg_clk
+  sensor_clk core_clk
+  core_clk sensor_clk
+} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
