@@ -127,3 +127,13 @@ slice-ci: $(SLICE)/3_global.odb
 	@echo "Slice flow through global placement passed"
 
 -include flow/top.mk
+
+# Layout pictures for runs/ and the README, from the placed checkpoints
+runs/%_placed.png: scripts/layout_boxes.tcl scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	CHECKPOINT=$(BUILD)/$*/$(if $(filter rfc_slice,$*),4_place,3_place).odb BOXES=$(BUILD)/pictures/$*.boxes \
+	  $(RUN_OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/pictures/$*.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/pictures/$*.boxes -rd png=$@ -rd width=640
+
+.PHONY: pictures
+pictures: runs/rfc_slice_placed.png runs/rfc_top_placed.png

@@ -593,17 +593,18 @@ Where requests meet
 Fixed latencies
 ===============
 
-These figures are set by the RTL. The column "Planned" holds the planned values until the RTL reports its own.
+These figures are set by the RTL and were measured by the slice and read-path unit benches and the top bench. The
+testbench relies on the two latencies to see from the pins when a block enters a transform.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 60
 
    * - Figure
-     - Planned
+     - Value
      - Definition
    * - ``WRITE_LATENCY``
-     - 13
+     - 14
      - from the edge at which the line buffer issues a pair's row 0 read to the edge at which the pair's left segment
        is first valid on ``southK_wr`` at the pins, with the queue empty and the channel ready. The right segment
        follows 2 cycles later
@@ -612,8 +613,9 @@ These figures are set by the RTL. The column "Planned" holds the planned values 
      - from the edge at which a slot is read or bypassed to the edge at which ``northK_rsp_valid`` is launched at the
        pins
    * - Read latency, uncontended
-     - 11
-     - ``read_latency_cycles`` as defined under Performance
+     - 10
+     - ``read_latency_cycles`` as defined under Performance. A return for the oldest slot bypasses the memory; one
+       that waits in the memory takes 11
    * - Alarm stop
      - 2
      - ``alarm_stop_cycles`` as defined under Performance
@@ -622,7 +624,7 @@ These figures are set by the RTL. The column "Planned" holds the planned values 
      - entries. The minimum for full rate at the planned ``WRITE_LATENCY`` is 8, plus 2 when the channel takes one
        beat in two
    * - ``TRIAL_COUNT`` default
-     - 4
+     - 3
      - trial encoders in each slice, and the value the model's segment vectors assume
    * - Core reset delay
      - 3

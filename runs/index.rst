@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
+10% on the SRAMs, 28 ps setup uncertainty and ideal clocks, from placement parasitics. Nothing has been routed
+yet, so overflow and DRC columns are empty. The pictures ``rfc_slice_placed.png`` and ``rfc_top_placed.png`` are
+made by ``make pictures`` from the placed checkpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - slice-size
+     - slice
+     - f80d63d
+     - synthesis, TRIAL_COUNT 3 to 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``slice-size.rst``
+   * - slice-place-01
+     - slice
+     - before f80d63d
+     - global placement
+     - -432
+     - -386,238
+     -
+     -
+     -
+     -
+     - ``slice-place-01.rst``
+   * - slice-place-02
+     - slice
+     - 63cfcb2
+     - detailed placement
+     - +1.0
+     - 0
+     - not repaired
+     -
+     -
+     - 6,933 (with macros and taps, 56.2%)
+     - ``slice-place-01.rst``
+   * - top-place-01
+     - top
+     - c231521
+     - detailed placement
+     - +8.0
+     - 0
+     - +12.2
+     -
+     -
+     - 55,159 (with slices and sensor)
+     - ``top-place-01.rst``
