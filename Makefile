@@ -127,6 +127,9 @@ slice-ci: $(SLICE)/3_global.odb
 	@echo "Slice flow through global placement passed"
 
 -include flow/top.mk
+-include flow/slice_finish.mk
+-include flow/top_finish.mk
+-include flow/checks.mk
 
 # Layout pictures for runs/ and the README, from the placed checkpoints
 runs/%_placed.png: scripts/layout_boxes.tcl scripts/layout_picture.py
