@@ -574,7 +574,7 @@ Where requests meet
      - The new value is used from the next cycle in which the alarm is high. A count-down in progress continues from
        the old value.
    * - A counter incremented and cleared in the same cycle
-     - The clear wins, and the event of that cycle is lost.
+     - The counter restarts from the event: it reads 1 afterwards, so no event is lost.
    * - A counter read while it is counting
      - The read returns the value before or after the increment. The order is free.
    * - ``TEMPERATURE`` read while a new code arrives

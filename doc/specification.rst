@@ -11,7 +11,7 @@ one per interface.
 The block contains four identical slices (``rfc_slice``), one per x16 channel, around a vertical spine. The spine
 holds the pin stations, the register port and the thermal and droop sensor, whose alarm stops new work in every
 slice. The block is built in ASAP7 and runs on the memory controller's clock, 1066.7 MHz (937.5 ps), an eighth of
-8533 MT/s. Ports, registers and ordering rules are given in the interface document (``doc/interface.rst``).
+8533 MT/s. Ports, registers and ordering rules are given in the interface document.
 
 Levels
 ======

@@ -1,4 +1,7 @@
-// Simulation model of the thermal and droop sensor, driven by the testbench
+`timescale 1ns/1ps
+// Simulation model of the thermal and droop sensor, driven by the testbench.
+// The outputs change after the Liberty's SS delays, so a register that
+// samples them on the same clock edge takes the old value, as in silicon.
 module thermal_droop_sensor (
   input  logic       core_clk,
   input  logic       ref_clk,
@@ -6,12 +9,12 @@ module thermal_droop_sensor (
   output logic [9:0] temp_code
 );
 
-  always_ff @(posedge core_clk) begin
-    alarm <= sensor_stimulus_pkg::alarm_request;
+  always @(posedge core_clk) begin
+    alarm <= #0.15 sensor_stimulus_pkg::alarm_request;
   end
 
-  always_ff @(posedge ref_clk) begin
-    temp_code <= sensor_stimulus_pkg::temperature_request;
+  always @(posedge ref_clk) begin
+    temp_code <= #2.0 sensor_stimulus_pkg::temperature_request;
   end
 
 endmodule
