@@ -44,26 +44,38 @@ top-synth: $(TOP)/synth.v
 top-place: $(TOP)/3_place.odb
 
 # CI test: the model's tests, the sign-off groups that need only sources on both
-# levels, the slice through global placement with its early sign-off and floorplan
-# check, the top's early sign-off on its netlist, and the sensor views. Every step
-# runs, and the last line counts them.
+# levels (the bench's mutants too), the slice through global placement with its early
+# sign-off and floorplan check, the top's synthesis with its early sign-off, and the
+# sensor views. The two bench runs go in the background beside the flow, each with
+# its own cores and output folder, and are read back at the end. Every step runs,
+# and the last line counts them.
 CI_OUT := $(BUILD)/signoff/ci
 
 .PHONY: test
 test:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
 	step() { \
 	  echo "== $$1"; shift; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; fi; \
 	}; \
+	collect() { \
+	  echo "== $$1"; cat $$2.log; \
+	  if [ "$$(cat $$2.rc)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; \
+	}; \
+	background() { \
+	  log=$$1; shift; { "$$@" > $$log.log 2>&1; echo $$? > $$log.rc; } & \
+	}; \
+	background $(CI_OUT)/top_bench signoff run signoff/rfc_top.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/rfc_top_bench; \
+	background $(CI_OUT)/slice_bench signoff run signoff/rfc_slice.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/rfc_slice_bench; \
 	step "model tests" $(PYTHON) -m pytest -q tests/; \
 	step "sensor views" $(PYTHON) scripts/check_sensor_views.py; \
-	step "slice design and bench" signoff run signoff/rfc_slice.toml -j 4 --only lock,design,bench --out $(CI_OUT)/rfc_slice_bench; \
-	step "top design and bench" signoff run signoff/rfc_top.toml -j 4 --only lock,design,bench --out $(CI_OUT)/rfc_top_bench; \
 	step "slice through global placement" $(MAKE) --no-print-directory slice-ci; \
 	step "slice early sign-off" signoff run signoff/rfc_slice.toml -j 4 --early $(SLICE)/3_global.odb --out $(CI_OUT)/rfc_slice_early; \
 	step "slice floorplan check" $(PYTHON) scripts/check_floorplan.py $(SLICE)/3_global.odb; \
 	step "top synthesis" $(MAKE) --no-print-directory top-synth; \
 	step "top early sign-off" signoff run signoff/rfc_top.toml -j 4 --early $(TOP)/synth.v --out $(CI_OUT)/rfc_top_early; \
+	wait; \
+	collect "top design, bench and mutants" $(CI_OUT)/top_bench; \
+	collect "slice design, bench and mutants" $(CI_OUT)/slice_bench; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -54,7 +54,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by flow/common/scan.tcl after synthesis"
 
-# The sensor model's output delays order its outputs against same-edge captures
-[[mutants.keep]]
-module = "thermal_droop_sensor"
-reason = "the behavioural model of the black box needs its output delays, which Yosys drops"
