@@ -1,0 +1,3 @@
+# Verilog netlist of a checkpoint, for the scan shift simulation
+read_db $::env(CHECKPOINT)
+write_verilog $::env(NETLIST)
