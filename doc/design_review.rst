@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases through it, and the table keeps each
 finding with its fix. Rows R1 to R16 come from the first review and S1 to S4 from a second pass over the revised
-plan. None of the covering tests and runs has been carried out yet, because the RTL, the testbench and the layout
-scripts are still being written.
+plan. The status column says what has been run and on which commit. Bench runs are those of ``signoff run --only
+bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ scripts are still being written.
      - The halves share one mode and start plane, which leaves 60 payload bits. The specification states the
        departure.
      - model tests, decode, workload (fallback segments decoded back to the model's samples)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (model tests pass; decode and workload check every fallback segment against the model)
    * - R2
      - The kit's model of ``fakeram_256x64`` ORs each write into the old word and drives X when idle, so from the
        third stripe group every block read from the line buffer is wrong.
      - high
      - Own models of both SRAMs, in which a write replaces the word and the output holds between reads.
      - workload (three or more groups of changing data in each slice)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (workload, three or more groups in every slice)
    * - R3
      - About five blocks sit between the line-buffer read and the write queue. When ``south_wr_ready`` falls they
        still arrive and a short queue drops them, while reading only when ready is high halves the rate on a
@@ -40,7 +40,7 @@ scripts are still being written.
      - Credits. A pair starts only when the queue has an entry for every block in flight, and the queue covers the
        pipeline and the ready loop.
      - stall, workload (one beat in two, 2 cycles per block)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (stall; workload at one beat in two gives 2.000 cycles per block)
    * - R4
      - With ready registered at the station and at the slice edge, three beats arrive after a receiver reports full,
        into a two-entry skid buffer.
@@ -48,7 +48,7 @@ scripts are still being written.
      - Every receiver keeps room for its whole ready loop, one ``skid_buffer`` per registered stage, or uses
        credits.
      - backpressure (scoreboard finds any lost or duplicated beat)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (backpressure)
    * - R5
      - Slot 4 is read from the SRAM at edge 10 and slot 5, now the oldest, bypasses in the same cycle, so two
        segments reach the decoder at edge 11, or slot 5 overtakes slot 4.
@@ -56,7 +56,7 @@ scripts are still being written.
      - The bypass takes the cycle's single read turn and lands in the read-data stage.
      - latency (returns one cycle after the head's SRAM read), assertion of at most one decoder entry a cycle, order
        check in every run
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (latency; the RTL assertion ``one_entry_per_cycle`` held in every run)
    * - R6
      - A core reset with reads outstanding clears the tracker. The first new read takes slot 0, and the controller's
        late return for the old slot 0 is delivered as its data.
@@ -64,7 +64,7 @@ scripts are still being written.
      - An outstanding bit per slot, stray returns dropped and counted, and ``north_rd_ready`` held low for a drain
        window longer than the controller's read latency, which the interface document bounds.
      - reset_core (south model still returning old reads, a read offered in the first cycle after)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (reset_core)
    * - R7
      - A core reset after beat 100 of a stripe, with the requester resuming at column 37, makes every later group
        straddle two stripes, and the width register returns to its default.
@@ -72,7 +72,7 @@ scripts are still being written.
      - ``first`` and ``last`` on the write port set the framing and the width. Beats before the next ``first`` are
        dropped and counted.
      - reset_core (reset mid-stripe, requester resumes mid-row), framing (512 samples and narrower)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (reset_core, framing)
    * - R8
      - A station's ready stays high through the edge at which the synchronous reset acts, so a handshake completes
        and is wiped. Flops behind a clock gate never see the reset and stay unknown at power-up.
@@ -81,14 +81,14 @@ scripts are still being written.
        slice and its stations leave reset on the same edge.
      - four-state reset simulation, reset_core, reset_reg, reset_sensor (a transfer offered in every cycle around
        each reset)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (transfers offered around every reset); four-state reset check passes (``make reset-xcheck``)
    * - R9
      - In ``shift`` every clock runs at 10 ns, so the sensor's reference pin sees 100 MHz against a Liberty written
        for 50 MHz.
      - medium
      - A clock gate closed by ``test_mode`` in front of the reference pin (see S3).
      - signoff timing in ``shift`` (pulse width and the sensor's pins), scan
-     - not run yet: needs the top netlist and the sensor views
+     - partly: scan run passes on ``918292b``; sign-off timing in ``shift`` not run yet (needs the routed top)
    * - R10
      - With a station near each slice, ``hold`` reaches the slice at edge 3 and a read issued then enters the
        transform at edge 4, so one more register breaks the bound.
@@ -96,7 +96,7 @@ scripts are still being written.
      - Entry is the read of a pair's first word or a slot read. ``alarm_q`` next to the sensor feeds each slice's
        ``hold_q`` with no register between, so the last entry is at edge 2.
      - alarm (both transforms in every slice, alarm mid-block, pulsing, held long and during reset)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (alarm: ``alarm_stop_cycles`` 2)
    * - R11
      - Three SRAMs stacked in one column need 42 + 42 + 33.6 = 117.6 um of a 97 um slice, and their pins can't be
        turned.
@@ -104,21 +104,22 @@ scripts are still being written.
      - Line buffers stacked on the outer vertical edge (84 um), reorder buffer on the outer horizontal edge, slices
        placed R0, MY, MX and R180.
      - floorplan check (macro sites, orientation, halos), first placement
-     - not run yet: needs the slice floorplan
+     - passes: floorplan check and placement of the slice (``slice-place-02``)
    * - R12
      - M6 and M8 both run horizontally. With slices 107 um apart and M6 straps on a 4.32 um pitch, the top's M8
        straps miss slice 2's M6 straps.
      - medium
-     - The slice's M6 pattern is symmetric under MX and its 4.8 um pitch divides the 115.2 um placement pitch.
+     - The slice's M6 pattern is symmetric under MX and its 5.4 um pitch divides the slices' vertical placement pitch
+       (the slice height plus a 5.4 um channel).
        Stacked vias through M7 join M8 to M6.
      - signoff grid and macros at the top, signoff ir
-     - not run yet: needs the routed top
+     - grid built at the top (``top-place-01``); sign-off grid and ir not run yet (needs the routed top)
    * - R13
      - Above a slice the top has only vertical M7, so a north pin at x = 40 um above slice 0 cannot reach the spine.
      - medium
      - Every north and south pin within the spine's span, west pins in the channel, spine width from the pin count.
      - floorplan check (pin sides and spans), global-route overflow in the first placement of the top
-     - not run yet: needs the top floorplan
+     - floorplan check passes; the top's placement estimate shows congestion in the spine (``top-place-01``); global routing not run yet
    * - R14
      - At about 1.6 W/mm2 with 50 um bumps fed as single points, the top's drop is near 2.7%, over its share.
      - medium
@@ -132,20 +133,20 @@ scripts are still being written.
      - medium
      - Outline re-estimated at 98 x 108 um for the slice until the first synthesis replaces it.
      - cell and area count of the first synthesis, utilization check
-     - not run yet: needs the first synthesis
+     - done: first synthesis gave 32,400 cells and a 106.3 x 116.1 um slice core at 55.9% (``slice-size``, ``slice-place-02``)
    * - R16
      - The first read-latency plan used all 15 cycles and left nothing for timing closure.
      - low
      - Decoder in at most 5 stages, which leaves 4 cycles of the budget.
      - latency (``read_latency_cycles`` in every slice)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (latency: 10 cycles)
    * - S1
      - A pair that starts when the queue has one free entry per block in flight brings two blocks with no entry.
        Under a long south stall they reach a full queue and are lost.
      - high
      - A pair starts only when free entries >= blocks in flight + 2.
      - stall (a south write stall longer than the queue can absorb, no segment lost)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (stall)
    * - S2
      - If the south station's output advances on a registered copy of the ready pin, a beat is lost or sent twice
        when the controller lowers ready while the beat is on the port.
@@ -153,7 +154,7 @@ scripts are still being written.
      - A beat transfers only at an edge where valid and ready are both high. The station's output register uses the
        ready pin directly (``skid_buffer``), and ready is registered only towards the slice.
      - backpressure (south model lowers ready while a beat is on the port, no lost request or segment)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (backpressure)
    * - S3
      - If the sensor's reference gate followed the rule that every gate opens while ``scan_en`` is high, the sensor
        would see the 100 MHz shift clock after all.
@@ -161,7 +162,7 @@ scripts are still being written.
      - Its own gate instance with the test enable tied low and the enable ``~test_mode`` only, exempt from the
        ``scan_en`` and reset rules.
      - scan (``test_mode`` and ``scan_en`` high, ``ref_clk`` stays still), signoff timing in ``shift``
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (scan); sign-off timing in ``shift`` not run yet
    * - S4
      - A temperature crossing qualified by a toggle flips the toggle when the sensor domain is reset after an odd
        number of samples, so the core side stores a false code.
@@ -169,4 +170,4 @@ scripts are still being written.
      - A four-phase request and acknowledge, both reset low. The core side stores the code only when its
        synchronized request rises.
      - reset_sensor (after odd and even sample counts, ``TEMPERATURE`` keeps the last real code)
-     - not run yet: needs the RTL and bench
+     - passes: bench on ``918292b`` (reset_sensor)
