@@ -531,7 +531,8 @@ transfer the block accepts after it is handled like any other.
        window runs, and slots start again at 0. A waiting register access is carried out and acknowledged.
    * - ``reg_rst_n``
      - ``csr_ack`` is low. The access in progress is abandoned, so a write may or may not take effect, and it is
-       never acknowledged. ``csr_req`` must be low. Slice traffic and the registers are not affected.
+       never acknowledged. If it takes effect, it does so at its own address with its own data, whatever the pins
+       carry during the reset, also when it was waiting out a core reset. ``csr_req`` must be low. Slice traffic and the registers are not affected.
      - The first access may take longer than usual, because the bridge first waits for the core side to drop its
        acknowledge of the abandoned access.
    * - ``sensor_rst_n``

@@ -87,6 +87,14 @@ module register_master (
     release_request();
   endtask
 
+  // Abandon, leaving the lines of another access on the pins
+  task automatic abandon_for(input logic write, input logic [15:0] address, input logic [31:0] data);
+    csr_req <= 1'b0;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+  endtask
+
   // Complete the pending request; data is the read value
   task automatic finish(output logic [31:0] data);
     int waited;

@@ -30,6 +30,9 @@ module rfc_top_tb;
   localparam int WRITE_LATENCY = 14;
   localparam int READ_ENTRY_LATENCY = 8;
 
+  // Alarm edge to the last pair or slot read it lets through
+  localparam int ALARM_STOP = 2;
+
   // Core reset pin to the stations and slices: two synchronizer flops and the per-slice flop
   localparam int RESET_PIPELINE = 3;
   localparam int DRAIN_CYCLES = 256;
@@ -347,6 +350,20 @@ module rfc_top_tb;
     end
   endtask
 
+  task automatic wait_pair_streams();
+    int waited;
+    waited = 0;
+    while (!(lane[0].u_agent.pair_stream_running() && lane[1].u_agent.pair_stream_running()
+             && lane[2].u_agent.pair_stream_running() && lane[3].u_agent.pair_stream_running())) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        report("no steady pair stream on every slice");
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_drain();
     while (core_cycle < core_release_cycle + DRAIN_CYCLES + 16) @(posedge core_clk);
   endtask
@@ -451,7 +468,7 @@ module rfc_top_tb;
   task automatic analyse_alarm(input longint alarm_edge, input longint fall_edge, input int holdoff, input bit busy);
     int write_stop;
     int read_stop;
-    `EACH_AGENT(analyse_alarm(alarm_edge, fall_edge, holdoff, WRITE_LATENCY, READ_ENTRY_LATENCY, busy))
+    `EACH_AGENT(analyse_alarm(alarm_edge, fall_edge, holdoff, WRITE_LATENCY, READ_ENTRY_LATENCY, ALARM_STOP, busy))
     wait_core(1);
     write_stop = 0;
     read_stop = 0;
@@ -672,6 +689,8 @@ module rfc_top_tb;
     bit register_done;
     int waited;
     longint release_edge;
+    longint launch;
+    longint target;
     logic [31:0] data;
     `EACH_AGENT(preload_vectors())
     `EACH_AGENT(set_return_delay(60))
@@ -735,21 +754,36 @@ module rfc_top_tb;
     check_counters();
     expect_register(HOLDOFF_ADDRESS, 32'h0123, "HOLDOFF");
 
-    // One-cycle reset pulse at the pin with traffic running
+    // One-cycle reset pulses at the pin with pairs streaming, shorter than the 4 cycles a
+    // system must give, so that a valid flop that misses its reset passes a block on. The
+    // pulse steps one cycle further into the pair each time, so every transform stage holds
+    // a block at one of them. Those blocks are lost, and a segment of theirs shows as an
+    // unexpected write.
     `EACH_AGENT(set_return_delay(20))
+    `EACH_AGENT(set_logging(1'b1))
     `EACH_AGENT(set_streams(1'b1, 1'b1))
-    wait_core(300);
-    assert_core_reset();
-    release_core_reset();
+    for (int offset = 0; offset < 4; offset++) begin
+      `EACH_AGENT(clear_logs())
+      wait_pair_streams();
+      launch = lane[0].u_agent.last_left_launch();
+      target = launch + 4 * ((core_cycle - launch) / 4 + 2) + offset;
+      while (core_cycle < target) @(posedge core_clk);
+      assert_core_reset();
+      release_core_reset();
+      wait_core(RESET_PIPELINE + 4);
+      `EACH_AGENT(note_reset_pulse())
+    end
     wait_drain();
     wait_core(400);
     `EACH_AGENT(set_streams(1'b0, 1'b0))
+    `EACH_AGENT(set_logging(1'b0))
     wait_idle(20000);
+    `EACH_AGENT(check_reset_pulses())
     check_counters();
     expect_register(HOLDOFF_ADDRESS, 32'h0, "HOLDOFF");
   endtask
 
-  // Register-port reset alone, at several points of an access
+  // Register-port reset at several points of an access, then during a core reset
   task automatic run_reset_reg();
     logic [31:0] data;
     logic [31:0] previous;
@@ -783,6 +817,38 @@ module rfc_top_tb;
     `EACH_AGENT(set_streams(1'b0, 1'b0))
     wait_idle(20000);
     check_counters();
+
+    // Accesses abandoned while they wait for a core reset, with other lines on the pins
+    abandon_waiting_access(1'b1, HOLDOFF_ADDRESS, 32'h0000_0A5A, 32'h0000_1234);
+    abandon_waiting_access(1'b1, ALARM_COUNT_ADDRESS, 32'h0000_0077, 32'h0000_2345);
+    abandon_waiting_access(1'b0, HOLDOFF_ADDRESS, 32'h0000_0000, 32'h0000_3456);
+    check_counters();
+  endtask
+
+  // The core side carries out a waiting access only once the core reset ends. We time the
+  // register reset so that this falls after the pins have moved on to a write of HOLDOFF.
+  // The abandoned access may take effect, but only as it was requested.
+  task automatic abandon_waiting_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                        input logic [31:0] other_data);
+    logic [31:0] holdoff;
+    assert_core_reset();
+    wait_core(8);
+    @(posedge reg_clk);
+    u_register_master.start(write, address, data);
+    repeat (2) @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    u_register_master.abandon_for(1'b1, HOLDOFF_ADDRESS, other_data);
+    @(posedge reg_clk);
+    release_core_reset();
+    repeat (6) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    u_register_master.read(HOLDOFF_ADDRESS, holdoff);
+    if (holdoff != 32'h0 && !(write && address == HOLDOFF_ADDRESS && holdoff == data)) begin
+      report($sformatf("HOLDOFF reads %h after an abandoned %s of %h at %h", holdoff, write ? "write" : "read",
+                       data, address));
+    end
+    expect_register(ALARM_COUNT_ADDRESS, 32'h0, "ALARM_COUNT");
+    expect_register(ID_ADDRESS, ID_VALUE, "ID");
   endtask
 
   // Sensor-domain reset alone after odd and even numbers of new codes
@@ -894,6 +960,7 @@ module rfc_top_tb;
     lane[1].u_agent.queue_shaped_group(7, 32'h0700_0000, 3, "last");
     lane[2].u_agent.queue_shaped_group(9, 32'h0700_0000, 3, "address");
     lane[2].u_agent.queue_shaped_group(9, 32'h0700_0000, 3, "last");
+    lane[3].u_agent.queue_shaped_group(5, 32'h0700_0000, 3, "last");
     lane[0].u_agent.inject_stray_returns(1);
     lane[1].u_agent.inject_stray_returns(2);
     lane[2].u_agent.inject_stray_returns(3);
@@ -907,6 +974,7 @@ module rfc_top_tb;
       clear_counter(0, i);
       check_slice_counters(0);
     end
+    check_counters();
     for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 5; i++) clear_counter(k, i);
     end
@@ -952,6 +1020,8 @@ module rfc_top_tb;
     `EACH_AGENT(queue_loose_beats(2))
     `EACH_AGENT(queue_shaped_group(7, 32'h0800_0100, 1, "address"))
     `EACH_AGENT(queue_shaped_group(7, 32'h0800_0200, 8, "last"))
+    `EACH_AGENT(queue_shaped_group(7, 32'h0800_0300, 15, "partial"))
+    `EACH_AGENT(queue_shaped_group(1, 32'h0800_0381, 5, "plain"))
     `EACH_AGENT(queue_shaped_group(7, 32'h0800_0300, 15, "partial"))
     `EACH_AGENT(queue_shaped_group(7, 32'h0800_0400, 22, "plain"))
     `EACH_AGENT(queue_shaped_group(64, 32'h0800_1000, 0, "open_row"))

@@ -182,6 +182,9 @@ module slice_agent #(
   logic [95:0] write_record [$];
   longint group_rate_start = 0;
 
+  // Pair phases at which one-cycle core resets met the write stream
+  bit pulse_parity_seen [2] = '{1'b0, 1'b0};
+
   // Pair return sweep
   int pair_second = -1;
   int pair_countdown = 0;
@@ -544,7 +547,8 @@ module slice_agent #(
 
   // Blocks entering a transform around one alarm, seen from the pins
   function automatic void analyse_alarm(input longint alarm_edge, input longint fall_edge, input int holdoff,
-                                        input int write_latency, input int read_latency, input bit busy);
+                                        input int write_latency, input int read_latency, input int stop_latency,
+                                        input bit busy);
     longint entry;
     int stop [2];
     bit active [2];
@@ -591,10 +595,47 @@ module slice_agent #(
       end
     end
 
-    // Held reads wait in the reorder buffer, so they restart as soon as the hold ends
-    if (busy && (alarm_read_resume < 0 || alarm_read_resume > read_latency + 6)) begin
-      report($sformatf("reads restarted %0d cycles after the hold should end at edge %0d",
-                       alarm_read_resume - read_latency, hold_end));
+    // Held reads wait in the reorder buffer, so the first slot read follows the end of the
+    // hold by exactly the stop delay and one cycle, whatever HOLDOFF is
+    if (busy && alarm_read_resume != read_latency + stop_latency + 1) begin
+      report($sformatf("reads restarted %0d cycles after the hold should end at edge %0d, expected %0d",
+                       alarm_read_resume - read_latency, hold_end, stop_latency + 1));
+    end
+  endfunction
+
+  // Pairs leaving back to back, one left block every 4 cycles
+  function automatic bit pair_stream_running();
+    int count;
+    count = left_launch_log.size();
+    if (count < 4 || left_launch_log[count - 1] < cycle - 6) return 1'b0;
+    for (int i = count - 3; i < count; i++) begin
+      if (left_launch_log[i] - left_launch_log[i - 1] != 4) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic longint last_left_launch();
+    return (left_launch_log.size() > 0) ? left_launch_log[left_launch_log.size() - 1] : -1;
+  endfunction
+
+  // A one-cycle core reset must meet pairs in flight. Blocks enter every other cycle, so the
+  // parity of the reset edge against the last left launch tells which transform stages held one.
+  function automatic void note_reset_pulse();
+    longint launch;
+    launch = -1;
+    foreach (left_launch_log[i]) begin
+      if (left_launch_log[i] <= reset_edge) launch = left_launch_log[i];
+    end
+    if (launch < reset_edge - 8) begin
+      report($sformatf("no pair stream at the pins before the core reset at edge %0d", reset_edge));
+      return;
+    end
+    pulse_parity_seen[(reset_edge - launch) % 2] = 1'b1;
+  endfunction
+
+  function automatic void check_reset_pulses();
+    if (!pulse_parity_seen[0] || !pulse_parity_seen[1]) begin
+      report("one-cycle core resets did not meet the pair stream on both block phases");
     end
   endfunction
 
