@@ -33,6 +33,29 @@ def read_words(name, width):
     return [int(line, 16) for line in lines[1:-1]]
 
 
+def beat_groups(index):
+    groups = []
+    for word in read_words(f"slice{index}_beats.hex", 128):
+        beat = model.Beat(bool(word >> 97 & 1), bool(word >> 96 & 1), word >> 64 & 0xFFFF_FFFF, word & ((1 << 64) - 1))
+        if beat.first:
+            groups.append([])
+        groups[-1].append(beat)
+    return groups
+
+
+def boundary_blocks(index):
+    segments = {word >> 64: word & ((1 << 64) - 1) for word in read_words(f"slice{index}_segments.hex", 128)}
+    blocks = []
+    for group in beat_groups(index)[len(make_vectors.GROUP_WIDTHS[index]):]:
+        blocks += [(block, segments[address]) for address, block in model.split_stripe_group(group)]
+    return blocks
+
+
+def fallback_blocks(index):
+    return [(block, segment) for block, segment in boundary_blocks(index)
+            if model.segment_format(segment) == model.FORMAT_BITPLANE]
+
+
 def vector_segments():
     segments = []
     for index in range(make_vectors.SLICE_COUNT):
@@ -239,3 +262,202 @@ def test_decode_cases():
         formats[model.segment_format(segment)] += 1
         assert model.word_block(word & ((1 << 128) - 1)) == model.decode(segment)
     assert set(formats) == set(range(8))
+
+
+# Boundary groups
+
+def clamp_half(samples, quadrant, pairs):
+    threshold = 32 if quadrant in (0, 3) else 64
+    if any(spread >= threshold for spread in pairs.values()):
+        return list(samples)
+    return [min(max(sample, 64 * quadrant), 64 * quadrant + 63) for sample in samples]
+
+
+def half_pairs(rows):
+    return {(high, low): max(rows[high]) - min(rows[low]) for high in range(2) for low in range(2)}
+
+
+def truncation_with(target, quadrant=None, pair=None, spread=None):
+    """Truncation that misreads one half's quadrant or one of its spread pairs."""
+    def truncate_block(block):
+        result = []
+        for half, top in enumerate((0, 2)):
+            rows = (list(block[top]), list(block[top + 1]))
+            samples = rows[0] + rows[1]
+            if half == target:
+                pairs = half_pairs(rows)
+                if pair is not None:
+                    pairs[pair] = spread
+                kept = clamp_half(samples, (sum(samples) >> 9) if quadrant is None else quadrant, pairs)
+            else:
+                kept = model.truncate(samples)
+            result += [kept[:4], kept[4:]]
+        return result
+    return truncate_block
+
+
+def test_boundary_groups_follow_the_workload():
+    for index in range(make_vectors.SLICE_COUNT):
+        widths = [len(group) // 4 for group in beat_groups(index)]
+        workload = len(make_vectors.GROUP_WIDTHS[index])
+        assert widths[:workload] == list(make_vectors.GROUP_WIDTHS[index])
+        assert widths[workload:]
+        assert all(width <= 16 for width in widths[workload:])
+        assert [block for block, segment in boundary_blocks(index)] == \
+            [block for labels, block in make_vectors.targeted_blocks(index)]
+
+
+def test_boundary_vectors_are_small():
+    assert sum(path.stat().st_size for path in CASES.glob("*.hex")) < 400_000
+
+
+def test_wrong_spread_pair_changes_segment(monkeypatch):
+    # Known survivor shape: half 0, row 0 maximum against row 1 minimum at exactly 32, the other pairs below
+    block = [[50, 60, 72, 55], [45, 40, 66, 58], [0, 255, 0, 255], [255, 0, 255, 0]]
+    segment = model.encode(block)
+    assert model.segment_format(segment) == model.FORMAT_BITPLANE
+    monkeypatch.setattr(model, "truncate_block", truncation_with(0, pair=(0, 1), spread=31))
+    assert model.encode(block) != segment
+
+
+def test_spread_pairs(monkeypatch):
+    for index in range(make_vectors.SLICE_COUNT):
+        found = set()
+        for block, segment in fallback_blocks(index):
+            for half, top in enumerate((0, 2)):
+                rows = (block[top], block[top + 1])
+                samples = rows[0] + rows[1]
+                quadrant = sum(samples) >> 9
+                threshold = 32 if quadrant in (0, 3) else 64
+                spread = max(samples) - min(samples)
+                high_rows = [row for row in range(2) if max(rows[row]) == max(samples)]
+                low_rows = [row for row in range(2) if min(rows[row]) == min(samples)]
+                inside = 64 * quadrant <= min(samples) and max(samples) <= 64 * quadrant + 63
+                if spread not in (threshold - 1, threshold) or len(high_rows) > 1 or len(low_rows) > 1 or inside:
+                    continue
+
+                # Reading the extreme pair on the other side of the threshold must show in the segment
+                pair = (high_rows[0], low_rows[0])
+                flipped = threshold if spread < threshold else threshold - 1
+                with monkeypatch.context() as patch:
+                    patch.setattr(model, "truncate_block", truncation_with(half, pair=pair, spread=flipped))
+                    assert model.encode(block) != segment, (index, block, half, pair)
+                found.add((half, quadrant, spread - threshold, pair))
+        assert len(found) == 2 * 4 * 2 * 4, index
+
+
+def test_average_boundaries(monkeypatch):
+    totals = (511, 512, 1023, 1024, 1535, 1536)
+    for index in range(make_vectors.SLICE_COUNT):
+        found = set()
+        for block, segment in fallback_blocks(index):
+            for half, top in enumerate((0, 2)):
+                samples = block[top] + block[top + 1]
+                total = sum(samples)
+                spread = max(samples) - min(samples)
+                edge = (total + 1) // 512 * 64
+                if total not in totals or spread >= 64 or not min(samples) < edge <= max(samples):
+                    continue
+                other = (total >> 9) + 1 if total % 512 else (total >> 9) - 1
+                with monkeypatch.context() as patch:
+                    patch.setattr(model, "truncate_block", truncation_with(half, quadrant=other))
+                    assert model.encode(block) != segment, (index, block, half)
+                found.add((half, total, spread < 32))
+        assert len(found) == 2 * 6 * 2, index
+
+
+def test_plane_boundaries():
+    for index in range(make_vectors.SLICE_COUNT):
+        found = set()
+        for block, segment in fallback_blocks(index):
+            samples = [sample for row in model.truncate_block(block) for sample in row]
+            states = []
+            for plane in (7, 6, 5):
+                ones = sum((sample >> plane) & 1 for sample in samples)
+                if ones in (0, 16):
+                    states.append(ones // 16)
+                elif ones in (1, 15):
+                    states.append("lone")
+                    break
+                else:
+                    states = None
+                    break
+            if states is None:
+                continue
+            fields = model.bitplane_fields(segment)
+            constant = [state for state in states if state != "lone"]
+            count = len(constant) - (len(constant) == 3 and constant[2] == 1)
+            assert fields.start_plane == count
+            assert fields.mode == (2 * constant[0] + constant[1] if count >= 2 else 2 * constant[0] if count else 0)
+            found.add(tuple(states))
+        assert len(found) == 1 + 2 + 4 + 8, index
+
+
+def test_rounding_saturation():
+    for index in range(make_vectors.SLICE_COUNT):
+        found = set()
+        for block, segment in fallback_blocks(index):
+            fields = model.bitplane_fields(segment)
+            truncated = model.truncate_block(block)
+            top = 7 - fields.start_plane
+            for quad, ((pixels, *rest), case, data) in enumerate(zip(model.QUADS, fields.patterns, fields.data)):
+                if case != model.PATTERN_NONE:
+                    continue
+                for position, (i, j) in enumerate(pixels):
+                    if (truncated[i][j] >> (top - 3)) & 0xF == 0xF:
+                        kept = sum(((data >> (4 * bit + position)) & 1) << (2 - bit) for bit in range(3))
+                        assert kept == 7
+                        found.add((fields.start_plane, quad, position))
+        assert {count for count, quad, position in found} == set(range(4)), index
+        assert {(quad, position) for count, quad, position in found} == {(q, p) for q in range(4) for p in range(4)}
+
+
+def select_with(coefficients, candidate, fits):
+    trials = [model.trial(number, coefficients) for number in range(model.TRIAL_COUNT)]
+    trials[candidate] = trials[candidate]._replace(fits=fits)
+    return model.select(trials)
+
+
+def test_field_limits():
+    for index in range(make_vectors.SLICE_COUNT):
+        found = set()
+        for block, segment in boundary_blocks(index):
+            coefficients = model.forward_transform(block)
+            for candidate in range(model.TRIAL_COUNT):
+                shift = model.field_shift(candidate, 1)
+                levels = [model.quantize(value, shift) for value in coefficients]
+                fitting = [model.fits_width(levels[n], model.field_width(candidate, n)) for n in range(16)]
+                lower_fits = any(model.trial(lower, coefficients).fits for lower in range(candidate))
+                for n in range(1, 16):
+                    width = model.field_width(candidate, n)
+                    highest = (1 << (width - 1)) - 1 if width else 0
+                    lowest = -(1 << (width - 1)) if width else 0
+                    edges = {
+                        (highest << shift) + (1 << (shift - 1)) - 1: "highest",
+                        (lowest << shift) - (1 << (shift - 1)): "lowest",
+                        (highest << shift) + (1 << (shift - 1)): "above",
+                        (lowest << shift) - (1 << (shift - 1)) - 1: "below",
+                    }
+                    kind = edges.get(coefficients[n])
+                    if kind is None or lower_fits or not all(fitting[other] for other in range(1, 16) if other != n):
+                        continue
+
+                    # The candidate wins exactly when its field holds the level, and a wrong fit flips that
+                    inside = kind in ("highest", "lowest")
+                    assert fitting[n] == inside
+                    assert (model.segment_format(segment) == candidate) == inside
+                    assert select_with(coefficients, candidate, not inside) != select_with(coefficients, candidate, inside)
+                    found.add((candidate, model.zone(n), kind))
+        assert len(found) == model.TRIAL_COUNT * 6 * 4, index
+
+
+def test_flat_and_full_scale_blocks():
+    for index in range(make_vectors.SLICE_COUNT):
+        blocks = [block for block, segment in boundary_blocks(index)]
+        assert [[0] * 4 for _ in range(4)] in blocks
+        assert [[255] * 4 for _ in range(4)] in blocks
+        extremes = set()
+        for block in blocks:
+            coefficients = model.forward_transform(block)
+            extremes |= {(n, value) for n, value in enumerate(coefficients) if n and abs(value) == 2040}
+        assert extremes == {(n, sign * 2040) for n in range(1, 16) for sign in (1, -1)}
