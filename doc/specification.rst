@@ -598,6 +598,13 @@ Elmore delay, so the split leaves room on both sides. In ``shift`` the same rule
 the spine side, which includes the tester's 3.0 ns on ``scan_in`` and ``scan_out``. The placed spine will replace
 these figures.
 
+The reset is the one exception. ``core_rst_n`` reaches every control register of the slice and also forces the
+ready outputs low directly, so the path from the reset pin through the slice to ``north_wr_ready`` has to fit in one
+cycle together with the spine's share. The slice's reset is driven by the spine's own reset flop for that slice
+(``core_rst_slice_q``), which is placed at the slice's reset pin, so its side is a clock-to-output and a short wire.
+The slice therefore gives ``core_rst_n`` 20% of the period, 187.5 ps, and keeps the rest. With 60% the first slice
+placement missed by 432 ps on this path.
+
 Write queue depth
 -----------------
 
@@ -654,6 +661,12 @@ cells over the whole core.
 We take a core of 98 x 108 um (10,584 um2). The height is 400 rows of 0.27 um and suits the power grid below, and
 the width is rounded to the 0.054 um site. The first synthesis will replace these figures, and the outline joins the
 limits at RTL freeze.
+
+The first synthesis gave 32,400 cells with 7,442 flops, well over the estimate: the read tracker's 128 slots and the
+16-entry write queue alone hold about 2,900 flops. With scan flops the cells take 5,209 um2 and the SRAMs 1,685 um2,
+so 56% needs a core of 12,310 um2. The flow sets a core of 106.272 x 116.1 um (55.9% before placement) inside a die
+of 108.972 x 118.8 um, 22 periods of the 5.4 um power straps. The block grows with it to 292.2 x 247.3 um (1.18:1)
+with a 70 um spine and a 5.4 um channel. The run records in ``runs/`` give the figures.
 
 Inside the slice the two line buffers are stacked on the outer vertical edge, flush with the core boundary, and take
 84 of the 108 um. Both SRAMs have their pins along one long side, so they are placed mirrored (MY in the slice's frame)
