@@ -1,0 +1,124 @@
+# Slice clock tree, then timing repair against the built tree: setup at SS, hold at FF
+set build build/rfc_slice
+set checkpoint $build/4_place.odb
+set corners {ss ff}
+# The FF views are a later release than SS and TT, with state-dependent arcs on the
+# XOR, XNOR and half-adder cells that the slower views lack. OpenSTA warns on each
+# in a session with both; sign-off times one corner a session.
+suppress_message STA 1111
+source flow/common/open.tcl
+read_sdc flow/constraints/rfc_slice_func.sdc
+set block [ord::get_db_block]
+
+# The tree builder gives macros a tree of their own, which clocked SRAMs well ahead of
+# the flops. Their clock pins leave the net for the build and join a leaf of the
+# register tree after it.
+set sram_clocks {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clocks $iterm
+  }
+}
+foreach iterm $sram_clocks {
+  $iterm disconnect
+}
+
+# Tree from the clock pin on the spine edge, BUFx12 throughout
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+# Whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Leaves of the free-running register tree: tree buffers that drive flop clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && ![behind_gate $net]} {
+    lappend leaves [list $inst $net]
+  }
+}
+puts "Clock tree: [llength $leaves] free-running leaf buffers"
+
+# Each SRAM clock pin on the nearest leaf
+foreach iterm $sram_clocks {
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest {}
+  set best inf
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $iterm connect [lindex $nearest 1]
+  puts [format "Clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[lindex $nearest 1] getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+estimate_parasitics -placement
+
+# Port budgets count from the built tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc flow/constraints/rfc_slice_func.sdc
+estimate_parasitics -placement
+
+set report $build/4_cts_tree.rpt
+foreach corner $corners {
+  report_clock_latency -scenes $corner >> $report
+  report_clock_skew -setup -scenes $corner >> $report
+  report_clock_skew -hold -scenes $corner >> $report
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Legal placement of the tree, then setup and hold repair. The hold margin covers the
+# few ps by which flat timing of the block in the top reads worse than the block alone.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+source flow/common/supply_check.tcl
+estimate_parasitics -placement
+
+# Reports
+set report $build/4_cts_timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 10 >> $report
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 10 >> $report
+}
+report_checks -path_delay max -fields {fanout capacitance slew} >> $report
+report_checks -path_delay min -fields {fanout capacitance slew} >> $report
+report_clock_skew -setup -scenes ss >> $report
+report_clock_skew -hold -scenes ff >> $report
+report_design_area
+write_db $build/4_cts.odb
