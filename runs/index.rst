@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-10% on the SRAMs, 28 ps setup uncertainty and ideal clocks, from placement parasitics. Nothing has been routed
-yet, so overflow and DRC columns are empty. The pictures ``rfc_slice_placed.png`` and ``rfc_top_placed.png`` are
+10% on the SRAMs and 28 ps setup uncertainty. Placement rows use ideal clocks and placement parasitics; routed rows
+are the sign-off command's figures from extracted parasitics. The pictures ``rfc_slice_placed.png`` and ``rfc_top_placed.png`` are
 made by ``make pictures`` from the placed checkpoints.
 
 .. list-table::
@@ -64,3 +64,14 @@ made by ``make pictures`` from the placed checkpoints.
      -
      - 55,159 (with slices and sensor)
      - ``top-place-01.rst``
+   * - slice-route-01
+     - slice
+     - ea3449e
+     - routed, GDS, full sign-off (FAIL)
+     - +14.9
+     - 0
+     - -2.9 (func FF), -24.7 (shift SS)
+     - 0 (global route)
+     - 0 (1 router marker)
+     - 5,728 (60.5%)
+     - ``slice-route-01.rst``

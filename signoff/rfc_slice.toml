@@ -54,3 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by flow/common/scan.tcl after synthesis"
 
+
+# Constant and unread ports of the slice
+[[allow]]
+what = "constant_output"
+names = ["south_wr_data[60]"]
+reason = "with three trial encoders the widest candidate payload is 60 bits and the bit-plane fallback keeps bit 60 at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates open on scan_en alone, so no logic inside reads test_mode; it is a pin of the partition's test interface"

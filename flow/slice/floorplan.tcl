@@ -123,9 +123,11 @@ set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 set stack_y [expr {floor(($core_y0 + ($core_height - 84.0) / 2) / 0.048) * 0.048}]
+# The two stand one M4 track apart: abutted, the upper one's lowest pin lies 0.048 um
+# from the lower one's M4 obstruction, and the wide-metal spacing rule wants 0.072 um.
 foreach name $line_buffers {
   place_macro -macro_name $name -orientation MY -location [list $core_x0 $stack_y]
-  set stack_y [expr {$stack_y + 42.0}]
+  set stack_y [expr {$stack_y + 42.048}]
 }
 
 # Reorder buffer flush with the north edge, its east side a quarter of the width in

@@ -38,8 +38,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
+# Detailed routing took up to 6 ps of hold at SRAM inputs in the first run, so the
+# margin here is twice that of the tree stage
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_repair_timing.rpt
