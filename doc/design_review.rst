@@ -119,7 +119,7 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - medium
      - Every north and south pin within the spine's span, west pins in the channel, spine width from the pin count.
      - floorplan check (pin sides and spans), global-route overflow in the first placement of the top
-     - floorplan check passes; the top's placement estimate shows congestion in the spine (``top-place-01``); global routing not run yet
+     - passes: floorplan check; global route of the placed top with no overflow on any layer (``top-congestion-01``); detailed route not run yet
    * - R14
      - At about 1.6 W/mm2 with 50 um bumps fed as single points, the top's drop is near 2.7%, over its share.
      - medium

@@ -82,3 +82,11 @@ test:
 	collect "slice design, bench and mutants" $(CI_OUT)/slice_bench; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Congestion of the placed top at global route, before the clock tree
+$(TOP)/3_congestion.rpt: $(TOP)/3_place.odb flow/top/congestion.tcl
+	$(call run,$(RUN_TOP) flow/top/congestion.tcl,3_congestion)
+	@grep -A12 'GRT-0096' $(@D)/3_congestion.log
+
+.PHONY: top-congestion
+top-congestion: $(TOP)/3_congestion.rpt

@@ -75,3 +75,14 @@ made by ``make pictures`` from the placed checkpoints.
      - 0 (1 router marker)
      - 5,728 (60.5%)
      - ``slice-route-01.rst``
+   * - top-congestion-01
+     - top
+     - this record's commit
+     - global route before the tree
+     - +35.1 (placed)
+     - 0
+     - +13.8 (placed, ideal clocks)
+     - 0
+     -
+     -
+     - ``top-congestion-01.rst``

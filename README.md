@@ -49,8 +49,8 @@ bench (twelve runs) on the RTL with its mutants, synthesis, floorplan, power gri
 both levels, the scan shift simulation and the four-state reset check.
 
 Open: the slice's sign-off misses in `signoff/pending` (fixes for two of them are in the scripts and not rerun
-yet), clock tree, routing, GDS and full sign-off of the top, flat timing across the levels, the congestion that the
-top's placement predicts in the spine, and RTL freeze.
+yet), clock tree, routing, GDS and full sign-off of the top, flat timing across the levels, and RTL freeze. The
+top's global route before its tree has no overflow (`runs/top-congestion-01.rst`).
 
 ## Building and testing
 
@@ -75,6 +75,7 @@ Other targets:
 | `make slice-final` | slice clock tree, routing, fill and GDS (`build/rfc_slice/6_final.*`) |
 | `make slice-views` | the routed slice's LEF and Liberty views |
 | `make top-place` | top through detailed placement |
+| `make top-congestion` | global route of the placed top, for its congestion |
 | `make scan-sim` | scan shift simulation of both placed netlists |
 | `make reset-xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make pictures` | the layout pictures in `runs/` |
