@@ -316,11 +316,11 @@ TRANSFORM = [[model.HADAMARD[n // 4][p // 4] * model.HADAMARD[n % 4][p % 4] for 
 
 
 def limit_block(rng, candidate, coefficient, value):
-    # Zone 1 helper that fits this candidate and no lower one
-    helper = 4 if coefficient == 1 else 1
+    # Zone 1 companion coefficient that fits this candidate and no lower one
+    companion = 4 if coefficient == 1 else 1
     ranges = [value_range(candidate, other) if other else (0, 4080) for other in range(16)]
     if candidate:
-        ranges[helper] = (value_range(candidate - 1, helper)[1] + 8, value_range(candidate, helper)[1] - 8)
+        ranges[companion] = (value_range(candidate - 1, companion)[1] + 8, value_range(candidate, companion)[1] - 8)
     ranges[coefficient] = (value, value)
 
     def cost(values):
@@ -335,7 +335,7 @@ def limit_block(rng, candidate, coefficient, value):
         target[0] = 16 * rng.randint(96, 160)
         target[coefficient] = value
         if candidate:
-            target[helper] = rng.randint(*ranges[helper])
+            target[companion] = rng.randint(*ranges[companion])
         samples = [min(255, max(0, round(sum(TRANSFORM[n][p] * target[n] for n in range(16)) / 16 + rng.uniform(-1, 1))))
                    for p in range(16)]
         values = [sum(TRANSFORM[n][p] * samples[p] for p in range(16)) for n in range(16)]
