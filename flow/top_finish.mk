@@ -18,7 +18,26 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call run,$(RUN_TOP) flow/top/route.tcl,5_route)
 	$(call unmatched,$(@D)/5_route.log)
 
-$(TOP)/6_final.stamp: $(TOP)/5_route.odb flow/top/finish.tcl $(TOP_SDC) $(OPENROAD_SCRIPTS) \
+# The route's last markers, rerouted on the routed database (eco.tcl)
+$(TOP)/5_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl $(OPENROAD_SCRIPTS) $(call TOP_VIEWS,ss ff) FORCE
+	$(call stamp)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
+	$(call run,$(RUN_TOP) flow/top/eco.tcl,5_eco)
+
+$(TOP)/5_eco.spef: $(TOP)/5_eco.odb flow/top/extract.tcl flow/common/platform.tcl
+	$(call run,env EXTRACT_DB=$< EXTRACT_SPEF=$@ $(RUN_OPENROAD) flow/top/extract.tcl,5_eco_extract)
+
+# Port buffers, electrical and timing repair on extracted parasitics (timing_eco.tcl)
+$(TOP)/5_timing.stamp: $(TOP)/5_eco.odb $(TOP)/5_eco.spef flow/top/timing_eco.tcl $(TOP_SDC) $(OPENROAD_SCRIPTS) \
+  $(call TOP_VIEWS,ss ff) FORCE
+	$(call stamp)
+
+$(TOP)/5_timing.odb: $(TOP)/5_timing.stamp
+	$(call run,$(RUN_TOP) flow/top/timing_eco.tcl,5_timing)
+	$(call unmatched,$(@D)/5_timing.log)
+
+$(TOP)/6_final.stamp: $(TOP)/5_timing.odb flow/top/finish.tcl $(TOP_SDC) $(OPENROAD_SCRIPTS) \
   $(call TOP_VIEWS,ss tt ff) FORCE
 	$(call stamp)
 
@@ -44,7 +63,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_CELL_GDS)
 	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	@if grep -E '^\[ERROR\]|Macro not found in LEF' $(@D)/6_gds.log; then rm -f $@; exit 1; fi
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-timing top-final
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
+top-timing: $(TOP)/5_timing.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v

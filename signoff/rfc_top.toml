@@ -55,6 +55,13 @@ lef = "build/rfc_slice/rfc_slice_final.lef"
 gds = "build/rfc_slice/6_final.gds"
 lib = { slow = "build/rfc_slice/rfc_slice_final_ss.lib", typical = "build/rfc_slice/rfc_slice_final_tt.lib", fast = "build/rfc_slice/rfc_slice_final_ff.lib" }
 
+# The register port is 32 bits wide, and HOLDOFF, the only writable register with
+# content, keeps bits [15:0] (interface document, Register map)
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "HOLDOFF keeps write data bits [15:0]; bits [31:16] of every register read 0 or are counters that a write clears whatever the data"
+
 # Crossings named by the specification
 [[crossing]]
 scheme = "reset"
@@ -87,6 +94,13 @@ reason = "temperature code request from sensor_clk to core_clk and its acknowled
 scheme = "qualified"
 from = ["u_sensor_interface.sample_q*"]
 reason = "temperature code held by the sensor side until the acknowledge falls, stored on the synchronized request"
+
+# Bit 60 of a segment is reserved and always 0 (specification, Segment format). The
+# slice drives it from a tie cell, so its timing view has no arc for the pin.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.south_wr_data[60]"]
+reason = "reserved segment bit 60, a constant 0 from a tie cell inside each slice"
 
 # Scan chains are stitched after placement
 [[inserted]]

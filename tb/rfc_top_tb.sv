@@ -399,6 +399,7 @@ module rfc_top_tb;
       end
       begin
         wait_core(32);
+        $asserton;
         release_core_reset();
       end
     join
@@ -1147,6 +1148,12 @@ module rfc_top_tb;
     join_none
 
     $display("run %s, core_clk %0.4f ns", test, core_period_ns);
+    // The RTL's assertions hold from the first reset on. Until then a run may start from
+    // any state (a gate-level run starts from random values or from ones), and the
+    // slices' reset comes through the spine's synchronizer flops, which hold no reset
+    // value until core_clk has run. The assertions are off until the core reset has been
+    // low for 32 cycles (bring_up).
+    $assertoff;
     bring_up();
     case (test)
       "workload": run_workload();

@@ -47,17 +47,32 @@ set_input_delay {*}$reg_outside -min 0 $csr_inputs
 set_output_delay {*}$reg_outside -max 3000 $csr_outputs
 set_output_delay {*}$reg_outside -min 0 $csr_outputs
 
-# Scan ports and scan enable, every clock
-# The spine's chains hold flops of each domain, so the tester's budget is checked
-# against every shift clock.
+# Scan ports, each against the clock of its own chain. No chain mixes domains: chain
+# 38 shifts on reg_clk, chain 39 on sensor_clk and the others on core_clk, so a port
+# has no path to another clock's flops.
 set sensor_outside [at_mean_arrival sensor_clk]
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  regexp {\[([0-9]+)\]} $name -> chain
+  switch $chain {
+    38 { set outside $reg_outside }
+    39 { set outside $sensor_outside }
+    default { set outside $core_outside }
+  }
+  if {[string match scan_in* $name]} {
+    set_input_delay {*}$outside -max 3000 $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max 3000 $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}
+
+# Scan enable reaches the flops of every domain, so the tester's budget is checked
+# against every shift clock.
 foreach outside [list $core_outside $reg_outside $sensor_outside] {
-  set_input_delay {*}$outside -max 3000 -add_delay $scan_inputs
-  set_input_delay {*}$outside -min 0 -add_delay $scan_inputs
-  set_output_delay {*}$outside -max 3000 -add_delay $scan_outputs
-  set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
+  set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 }
 
 # Resets

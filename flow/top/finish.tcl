@@ -4,7 +4,7 @@ set build build/rfc_top
 if {[info exists ::env(TOP_BUILD)]} {
   set build $::env(TOP_BUILD)
 }
-set checkpoint $build/5_route.odb
+set checkpoint $build/5_timing.odb
 set corners {ss tt ff}
 # The FF views are a later release than SS and TT, with state-dependent arcs on the
 # XOR, XNOR and half-adder cells that the slower views lack. OpenSTA warns on each

@@ -125,6 +125,10 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 6
+# Hold repair puts delay cells at the root of scan_en's tree (its 0 ps budgets in this
+# mode), and after the third run's repair one of them drove 35 SE pins at 479 ps
+# against the 320 ps limit. Slew and load are repaired again after the timing repair.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_repair_timing.rpt
@@ -145,7 +149,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Detailed route, on the layers set above. The kit has no antenna rules, so no
 # antenna repair follows.
-set_thread_count 6
+set_thread_count 12
 detailed_route -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 check_antennas

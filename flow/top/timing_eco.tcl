@@ -1,0 +1,161 @@
+# Top timing ECO on the routed database, with extracted parasitics: port buffers,
+# electrical repair, then setup and hold repair, then a legal placement that moves only
+# the new and resized cells, and a detailed route of the nets that they touch.
+#
+# Found by the first sign-off run of the routed top (runs/top-route-02.rst):
+# - scan_in[34], [38] and [39] reached their first flop's SI pin with no buffer
+#   (the chains were stitched to the ports after placement had buffered them), and
+#   scan_in[34] missed hold by 9.3 ps at SS in the functional mode;
+# - some input buffers were placed beside their loads, up to 140 um from their port,
+#   so the external driver saw the whole wire (404 ps of slew against 320): repair;
+# - inverters driving slice inputs over 75 to 105 um reached 415 ps of slew, which
+#   the estimates before extraction had left under the limit;
+# - north2_rsp_data[105] missed its output budget by 3.5 ps.
+set build build/rfc_top
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+}
+set checkpoint $build/5_eco.odb
+set corners {ss ff}
+suppress_message STA 1111
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics of the routed database, extracted in a session of their own (extract.tcl:
+# a first version of this stage extracted here, which dropped the router's patches, and
+# its detailed route then met some 500,000 markers), the same for both corners
+foreach corner $corners {
+  read_spef -corner $corner $build/5_eco.spef
+}
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc flow/constraints/rfc_top_func.sdc
+
+proc report_state {title} {
+  puts "== $title"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "before the ECO"
+
+# Every cell's master and place, and every net's pins, before the ECO
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+
+# Port buffers: an input whose net reaches anything but a buffer or a macro gets a
+# buffer at the port. Clock ports have their trees and are left alone. Long port nets
+# are left to repair_design below.
+set clock_ports {core_clk reg_clk sensor_clk}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set needs {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} { set needs $port_buffer }
+  }
+  if {$needs eq ""} continue
+  # Just inside the core, beside the port
+  set core [$block getCoreArea]
+  set x [expr {min(max($px, [$core xMin] + 1000), [$core xMax] - 1000) / double($dbu)}]
+  set y [expr {min(max($py, [$core yMin] + 1000), [$core yMax] - 1000) / double($dbu)}]
+  set name [$bterm getName]
+  # Named here: without names, insert_buffer crashed in odb's name maker
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $needs -location [list $x $y] \
+    -buffer_name port_buffer_$buffered -net_name port_buffered_$buffered
+  incr buffered
+  puts "Port buffer for $name: $needs"
+}
+puts "Port buffers added: $buffered"
+
+# Electrical repair with a margin on the extracted slews, then timing
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6
+
+# Legal placement that moves only new and resized cells: the others are locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed (buffers added or removed) and the nets of every new,
+# resized or moved cell lose their wires and are routed again
+set changed {}
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend changed $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
+puts "Cells new, resized or moved: [llength $changed]; nets rerouted: [llength $nets]"
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+# A whole global route gives every net its guides. The incremental one, in a first
+# version of this stage, left a repaired port net with none, and the detailed route
+# stopped on it (checkConnectivity break). Nets that keep their wires keep them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/5_timing_congestion.rpt
+source flow/common/supply_check.tcl
+write_db $build/5_timing_placed.odb
+
+set_thread_count 12
+detailed_route -output_drc $build/5_timing_drc.rpt -verbose 1
+check_antennas
+report_state "after the ECO, on the parasitics before it"
+write_db $build/5_timing.odb
