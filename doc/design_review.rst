@@ -88,7 +88,8 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - medium
      - A clock gate closed by ``test_mode`` in front of the reference pin (see S3).
      - signoff timing in ``shift`` (pulse width and the sensor's pins), scan
-     - partly: scan run passes on ``918292b``; sign-off timing in ``shift`` not run yet (needs the routed top)
+     - passes: scan run on ``918292b``; the routed top's sign-off in ``shift`` (``top-route-02``) passes pulse width
+       and the sensor's pins; its one failure in that mode is scan_en's hold (pending)
    * - R10
      - With a station near each slice, ``hold`` reaches the slice at edge 3 and a read issued then enters the
        transform at edge 4, so one more register breaks the bound.
@@ -113,20 +114,22 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
        (the slice height plus a 5.4 um channel).
        Stacked vias through M7 join M8 to M6.
      - signoff grid and macros at the top, signoff ir
-     - grid built at the top (``top-place-01``); sign-off grid and ir not run yet (needs the routed top)
+     - passes: sign-off grid, macros and ir of the routed top (``top-route-02``)
    * - R13
      - Above a slice the top has only vertical M7, so a north pin at x = 40 um above slice 0 cannot reach the spine.
      - medium
      - Every north and south pin within the spine's span, west pins in the channel, spine width from the pin count.
      - floorplan check (pin sides and spans), global-route overflow in the first placement of the top
-     - passes: floorplan check; global route of the placed top with no overflow on any layer (``top-congestion-01``); detailed route not run yet
+     - passes: floorplan check; global route with no overflow (``top-congestion-01``); detailed route with no marker
+       after the marker ECO (``top-route-02``)
    * - R14
      - At about 1.6 W/mm2 with 50 um bumps fed as single points, the top's drop is near 2.7%, over its share.
      - medium
      - Sign-off feeds 16 um pads on M9 under each bump, and the limit is split 0.3% in the slice and 1.7% at the
        top.
      - signoff ir at both levels from the bump map
-     - partly: slice 0.241% against 0.3% (``slice-route-02``); the top's bump map is written, its ir not run yet
+     - passes: slice 0.241% against 0.3% (``slice-route-02``); top VDD 1.43%, VSS 1.59%, VDD_SENSOR 1.65% against
+       1.7% (``top-route-02``)
    * - R15
      - At 0.13 um2 a cell the first outline ignored full scan. Scan flops at 0.36 um2 push the slice core to about
        10,600 um2, not 9,000.

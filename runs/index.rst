@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 10% on the SRAMs and 28 ps setup uncertainty. Placement rows use ideal clocks and placement parasitics; routed rows
 are the sign-off command's figures from extracted parasitics. The pictures ``rfc_slice_placed.png`` and ``rfc_top_placed.png`` are
-made by ``make pictures`` from the placed checkpoints.
+made by ``make pictures`` from the placed checkpoints, and ``rfc_slice_routed.png`` and ``rfc_top_routed.png`` from
+the GDS of each level (``make pictures``, generated files).
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,14 @@ made by ``make pictures`` from the placed checkpoints.
      - 8 router markers
      -
      - ``top-route-01.rst``
+   * - top-route-02
+     - top
+     - 572f30c
+     - routed (0 markers after two ECO stages), GDS, full sign-off (FAIL: slack, shift hold on scan_en)
+     - +6.1
+     - 0
+     - +5.6 (func, FF); -11.0 (shift, FF, scan_en)
+     - 0 (global route)
+     - 0
+     - 2,876 (spine cells; core 69,967)
+     - ``top-route-02.rst``

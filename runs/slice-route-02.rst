@@ -90,3 +90,13 @@ slice was run whole again with ``--record`` (26 minutes at ``-j 8``), which wrot
 The slice's SRAM paths are still estimates, because the SRAM views are typical only (10% derate on them). The hold
 margin at FF, 5.7 ps, is about what flat timing is expected to take from a block inside its top, so flat timing
 decides whether it is enough.
+
+Sign-off again on commit ``572f30c``
+------------------------------------
+
+The bench shared by both levels changed on ``572f30c`` (assertions off until the core reset has reached the slices,
+``top-route-02``), so the slice's whole sign-off was run again on the same layout: ``signoff run
+signoff/rfc_slice.toml -j 6`` gave ``SIGNOFF PASS``, 28 checks passed, with the same figures as above (setup +14.434
+ps, hold +5.739 ps, 31.235 mW, 32,400 cells). Flat timing across both levels (``top-route-02``) then answered the
+question above: the ten worst hold paths start in the spine and end in slice 1 (-15.9 ps at FF), where the slice's
+views ask too little hold. The paths wholly inside a slice were not listed apart.
