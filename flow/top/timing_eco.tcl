@@ -11,6 +11,8 @@
 # - inverters driving slice inputs over 75 to 105 um reached 415 ps of slew, which
 #   the estimates before extraction had left under the limit;
 # - north2_rsp_data[105] missed its output budget by 3.5 ps.
+# And by the sign-off of this stage's first version: scan_en's hold in the shift mode
+# (below).
 set build build/rfc_top
 if {[info exists ::env(TOP_BUILD)]} {
   set build $::env(TOP_BUILD)
@@ -99,6 +101,18 @@ puts "Port buffers added: $buffered"
 # Electrical repair with a margin on the extracted slews, then timing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6
+
+# scan_en in the shift mode. That mode times scan_en against every clock, and against
+# sensor_clk's mean arrival (101 ps at FF on the routed top, 111 ps before core_clk's)
+# it reached 12 SE pins of core_clk flops too early (sign-off of the first version of
+# this stage: -11.0 ps at FF, -7.0 at TT, -2.3 at SS). The flow times one mode, so
+# here scan_en's hold is taken 120 ps before core_clk's mean arrival. Its setup belongs
+# to the shift mode too (7 ns from its budget to the edge), so it is given 7 ns here
+# and does not stop the hold repair.
+set scan_en_clock [at_mean_arrival core_clk]
+set_input_delay {*}$scan_en_clock -min -120 [get_ports scan_en]
+set_input_delay {*}$scan_en_clock -max [expr {937.5 - 7000}] [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 
 # Legal placement that moves only new and resized cells: the others are locked
