@@ -88,8 +88,8 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - medium
      - A clock gate closed by ``test_mode`` in front of the reference pin (see S3).
      - signoff timing in ``shift`` (pulse width and the sensor's pins), scan
-     - passes: scan run on ``918292b``; the routed top's sign-off in ``shift`` (``top-route-02``) passes pulse width
-       and the sensor's pins; its one failure in that mode is scan_en's hold (pending)
+     - passes: scan run on ``918292b``; the routed top's sign-off in ``shift`` passes, pulse width and the sensor's
+       pins among it (``top-route-02``, ``08d0c16``)
    * - R10
      - With a station near each slice, ``hold`` reaches the slice at edge 3 and a read issued then enters the
        transform at edge 4, so one more register breaks the bound.

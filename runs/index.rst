@@ -111,11 +111,12 @@ the GDS of each level (``make pictures``, generated files).
      - ``top-route-01.rst``
    * - top-route-02
      - top
-     - 572f30c
-     - routed (0 markers after two ECO stages), GDS, full sign-off (FAIL: slack, shift hold on scan_en)
+     - 572f30c, then 08d0c16
+     - routed (0 markers after two ECO stages), GDS, full sign-off: FAIL on 572f30c (shift hold on scan_en), PASS
+       on 08d0c16
      - +6.1
      - 0
-     - +5.6 (func, FF); -11.0 (shift, FF, scan_en)
+     - +5.6 (FF, func and shift)
      - 0 (global route)
      - 0
      - 2,876 (spine cells; core 69,967)

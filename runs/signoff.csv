@@ -19,16 +19,16 @@ rfc_top,bench_alarm_stop_cycles,2
 rfc_top,bench_read_cycles_per_block,1
 rfc_top,bench_read_latency_cycles,10
 rfc_top,bench_write_cycles_per_block,2
-rfc_top,cell_area_um2,2875.6
+rfc_top,cell_area_um2,2876.25
 rfc_top,core_area_um2,69966.5
 rfc_top,die_area_um2,72278.8
 rfc_top,excepted_endpoints,3076
 rfc_top,exceptions,11
-rfc_top,hold_slack_ns,-0.011028
+rfc_top,hold_slack_ns,0.005586
 rfc_top,max_delays_ns,3.9375
 rfc_top,period_ns,0.9375
-rfc_top,power_mw,140.322
-rfc_top,setup_slack_ns,0.006063
+rfc_top,power_mw,140.323
+rfc_top,setup_slack_ns,0.006143
 rfc_top,synth_cells,15307
 rfc_top,timed_endpoints,23831
-rfc_top,wire_length_um,374936
+rfc_top,wire_length_um,375012

@@ -108,7 +108,7 @@ violation), then ``signoff run signoff/rfc_top.toml -j 12 --record``: SIGNOFF FA
 In the shift mode the SDC times scan_en against each of the three clocks. Against sensor_clk's mean arrival (93
 ps at FF) it reaches core_clk flops whose clock arrives at 228 ps: the timing ECO's repairs made scan_en's tree
 faster, and its hold repair runs in the functional mode only, where scan_en is timed against core_clk. The three
-items are listed in ``signoff/pending``.
+items were listed in ``signoff/pending`` until the third run below.
 
 The power check counts the sensor twice: 2.1 mW of leakage from its Liberty view and 2.1 mW of ``power.macro_mw``.
 
@@ -153,3 +153,29 @@ instance paths, one sta session a mode and corner, every net annotated, no endpo
   slice's wires (their clock tree path, 177 to 198 ps at SS, against 225 to 286 ps in the slice's clock report). The
   top's tree was balanced to those views as well. This was found by reading the script and comparing the figures; the
   views have not been rewritten yet.
+
+Third sign-off run: scan_en's shift-mode hold repaired (commit ``08d0c16``)
+--------------------------------------------------------------------------
+
+The timing ECO now also repairs scan_en's hold for the shift mode. The flow times one mode, so in that step scan_en's
+hold is taken 120 ps before core_clk's mean arrival (the shift mode times it against sensor_clk's, 111 ps earlier at
+FF) and its setup is given the shift mode's 7 ns. The step found 130 SE endpoints (worst -29.4 ps against that
+bound) and inserted 9 hold buffers. The stage rerouted 133 nets: 881 markers after the first pass, 0 at the end
+(1,291 s). The flow's extraction then read setup +6.85 ps and hold +5.59 ps.
+
+``signoff run signoff/rfc_top.toml -j 14 --record``: **SIGNOFF PASS**, 29 checks passed (a first start of this run
+was stopped when it showed the three pending slack rows with nothing failing under them; they were removed).
+
+.. code-block:: text
+
+   setup  func: SS +6.143 ps, TT +116.8, FF +179.0; shift: SS +2,193.9, TT +2,431.1, FF +2,561.4
+   hold   func and shift: SS +17.66 ps, TT +13.86, FF +5.586
+   drc    258 rules, 0 markers beyond the stock ones (1,597 s); lvs pass; routing 0 violations, opens, shorts
+   ir     VDD 1.4296 %, VSS 1.593 %, VDD_SENSOR 1.6523 % (at most 1.7)
+   power  140.3 mW (test=workload, func, TT); cell area 2,876.3 um2; wire 375,010 um
+
+Own checks again on this database: flat timing (make flat-timing) func SS setup -72.7 ps, func FF hold -15.9 ps,
+shift SS hold +20.4 ps (the scan_en miss is gone), shift FF hold -15.9 ps, nothing unannotated or unconstrained;
+scan shift simulation passes at both levels (40 chains, 33,581 flops at the top); the clock report gives core_clk
+350.1 to 402.6 ps at SS with 52.5 ps of skew. The flat misses and their cause are above; they stand in
+``signoff/pending`` as the project's own rows.

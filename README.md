@@ -17,23 +17,23 @@ record of each run that decided something.
 
 ## Status
 
-The block is **not signed off**. The slice is: its whole `signoff run` gives `SIGNOFF PASS` (28 checks) on commit
-`572f30c` (`runs/slice-route-02.rst`), with the figures in `runs/signoff.csv`. The top is routed with no router
-marker and has its GDS. Its whole `signoff run signoff/rfc_top.toml --record` on the database of commit `572f30c`
-(`runs/top-route-02.rst`) passed 28 checks, drc, lvs, ir, power, levels and gatesim among them, and failed one:
-slack, where `scan_en` misses hold in the shift mode at 1, 7 and 12 SE pins (SS, TT, FF), by up to 11.0 ps. Those
-three items stand in `signoff/pending`. RTL freeze is declared below.
+Both levels are signed off by the sign-off command. The slice's whole `signoff run` gives `SIGNOFF PASS` (28
+checks) on commit `572f30c` (`runs/slice-route-02.rst`). The top's whole `signoff run signoff/rfc_top.toml --record`
+on the database that commit `08d0c16` builds gives `SIGNOFF PASS` (29 checks), with no router marker, DRC and LVS
+clean, in both modes (`runs/top-route-02.rst`). The figures are in `runs/signoff.csv`. The project's own flat timing
+across both levels still misses hold into slice 1 and setup on port paths (below, and in `signoff/pending` as the
+project's own rows). RTL freeze is declared below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +14.4 ps; top +6.1 ps (sign-off, extracted, views of the slice) | slice-route-02, top-route-02 |
-| Hold, SS and FF, 8 ps uncertainty | no violation | slice +5.7 ps (func and shift); top func +5.6 ps, shift -11.0 ps (scan_en, pending) | slice-route-02, top-route-02 |
-| Flat timing, both levels (own check) | no violation | func SS setup -72.8 ps (port paths, see below); hold into slice 1 -15.9 ps at FF | top-route-02 (`make flat-timing`) |
+| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +14.4 ps; top +6.1 ps (sign-off, extracted, views of the slice) | slice-route-02, top-route-02 (`08d0c16`) |
+| Hold, SS and FF, 8 ps uncertainty | no violation | slice +5.7 ps (func and shift); top +5.6 ps at FF in both modes (sign-off) | slice-route-02, top-route-02 (`08d0c16`) |
+| Flat timing, both levels (own check) | no violation | func SS setup -72.7 ps (port paths, see below); hold into slice 1 -15.9 ps at FF (both modes) | top-route-02 (`make flat-timing`, `08d0c16`) |
 | Write throughput, worst slice | 2 cycles per block | 2.000 (south channel at full rate and at one beat in two) | bench, test=workload |
 | Read throughput, worst slice | 1 cycle per block | 1.000 | bench, test=workload |
 | Read latency, uncontended, worst slice | at most 15 cycles | 10 | bench, test=latency |
 | Alarm to last block entering a transform | at most 4 cycles | 2 | bench, test=alarm |
-| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 1.65% | slice-route-02, top-route-02 |
+| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 1.65% | slice-route-02, top-route-02 (`08d0c16`) |
 | Slice cells (estimate) | about 26,000 | 32,400 at TRIAL_COUNT 3, the nearest value (35,192 at 6) | slice-size |
 | Top cells, slices excluded (estimate) | about 14,000 | 15,307 after synthesis | top-place-01 |
 | Slice utilization | 56% | 56.2% placed; 59.7% routed (36,358 cells, 3,179 hold buffers) | slice-place-02, slice-route-02 |
@@ -48,7 +48,7 @@ three items stand in `signoff/pending`. RTL freeze is declared below.
 Flat timing (`make flat-timing`, the sign-off netlists and SPEF of both levels in one sta session a mode and corner)
 shows two things that the top's sign-off, which times the slices by their views, does not:
 
-- Setup of the port paths reads up to 72.8 ps worse: the port budgets are taken from the mean clock arrival of the
+- Setup of the port paths reads up to 72.7 ps worse: the port budgets are taken from the mean clock arrival of the
   level's registers, and flat that mean takes in the slices' registers, which arrive 60 to 80 ps after the spine's.
   Paths across the slices' edges meet setup flat except two SI pins in slice 2 (-5.8 and -2.6 ps at SS).
 - Hold from the spine into slice 1 misses by up to 15.9 ps at FF (func and shift), where the top's own timing of
@@ -71,13 +71,11 @@ shows it. RTL assertions are not guarded against a simulation that starts from r
 the bench starts them after the reset instead.
 
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
-bench (twelve runs) with its mutants and coverage, the slice to GDS with `SIGNOFF PASS`, the top to GDS with a whole
-sign-off run in both modes, flat timing, the clock reports and the scan shift simulations of both routed levels, the
-four-state reset check, and the bump map for the top's IR analysis.
+bench (twelve runs) with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, flat timing run, the
+clock reports and the scan shift simulations of both routed levels, the four-state reset check, and the bump map for
+the top's IR analysis.
 
 Open:
-- The top's shift-mode hold on `scan_en` (three pending items). The timing ECO's hold repair sees only the
-  functional mode.
 - Flat hold into the slices (-15.9 ps at FF) and the slices' views written without their parasitics (above).
 - The sensor's power is counted twice: its Liberty view has 2.1 mW of leakage and the sign-off adds the 2.1 mW of
   `power.macro_mw`, so the top's 140.3 mW is 2.1 mW high.
