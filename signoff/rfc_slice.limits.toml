@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 1.3
 macro_mw.fakeregfile_128x64 = 1.6
+
+# Slice outline at RTL freeze: 56% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 12950

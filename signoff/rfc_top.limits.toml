@@ -74,10 +74,6 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Sensor quiet supply: 3 mA at 0.7 V
-[power]
-macro_mw.thermal_droop_sensor = 2.1
-
 # Throughput, worst slice, from the sustained workload
 [[goal]]
 figure = "bench_write_cycles_per_block"
@@ -95,3 +91,8 @@ max = 15
 [[goal]]
 figure = "bench_alarm_stop_cycles"
 max = 4
+
+# Block outline at RTL freeze: four slices at 56% utilization, the 70 um spine and a 5.4 um channel
+[[goal]]
+figure = "die_area_um2"
+max = 72300
