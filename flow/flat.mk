@@ -14,6 +14,7 @@ FLAT_TOP_NETLIST ?= $(BUILD)/signoff/rfc_top/layout/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/rfc_top/parasitics/@CORNER@.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/rfc_slice/layout/final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/signoff/rfc_slice/parasitics/@CORNER@.spef
+FLAT_SLICE_VIEWS ?= $(SLICE)
 FLAT_NO_TOP_SPEF ?= 0
 FLAT_THREADS ?= 1
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
@@ -23,9 +24,25 @@ flat_corners = $(foreach corner,SS FF,$(subst @CORNER@,$(corner),$(1)))
 .PHONY: flat-timing
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(call flat_corners,$(FLAT_SLICE_SPEF)) \
   $(if $(filter 1,$(FLAT_NO_TOP_SPEF)),,$(call flat_corners,$(FLAT_TOP_SPEF))) \
-  scripts/flat_timing.tcl flow/constraints/rfc_top_func.sdc flow/constraints/rfc_top_shift.sdc
+  scripts/flat_timing.tcl scripts/annotation.tcl scripts/port_reference.tcl flow/constraints/rfc_top_func.sdc flow/constraints/rfc_top_shift.sdc
 	@mkdir -p $(FLAT)
 	@rm -f $(addprefix $(FLAT)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
+	@echo "Running the top's port references: $(FLAT_SESSIONS)"
+	@rm -f $(addprefix $(FLAT)/,$(addsuffix .reference,$(FLAT_SESSIONS)))
+	@pids=; for session in $(FLAT_SESSIONS); do \
+	  corner=$${session#*_}; upper=$$(echo $$corner | tr a-z A-Z); \
+	  env MODE=$${session%_*} CORNER=$$corner OUT=$(FLAT) SLICE_VIEW_DIR=$(FLAT_SLICE_VIEWS) \
+	    ALLOW_NO_TOP_SPEF=$(FLAT_NO_TOP_SPEF) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst @CORNER@,$$upper,$(FLAT_TOP_SPEF)) \
+	    sta -no_splash -threads $(FLAT_THREADS) -exit scripts/port_reference.tcl > $(FLAT)/$$session.reference.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^Port reference' $(addprefix $(FLAT)/,$(addsuffix .reference.log,$(FLAT_SESSIONS))); \
+	if [ $$failed -ne 0 ]; then \
+	  grep -h '^FAIL' $(addprefix $(FLAT)/,$(addsuffix .reference.log,$(FLAT_SESSIONS))); \
+	  exit 1; \
+	fi
 	@echo "Running flat timing: $(FLAT_SESSIONS)"
 	@pids=; for session in $(FLAT_SESSIONS); do \
 	  corner=$${session#*_}; upper=$$(echo $$corner | tr a-z A-Z); \

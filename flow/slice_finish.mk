@@ -1,7 +1,8 @@
 # Slice back end: clock tree, routing, the final database and GDS, and views of the
 # routed slice for the top
 
-$(SLICE)/4_cts.stamp: $(SLICE)/4_place.odb flow/slice/cts.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
+$(SLICE)/4_cts.stamp: $(SLICE)/4_place.odb flow/slice/cts.tcl flow/common/scan.tcl flow/common/scan_restitch.tcl $(SLICE_SDC) \
+  $(OPENROAD_SCRIPTS) FORCE
 	$(call stamp)
 
 $(SLICE)/4_cts.odb: $(SLICE)/4_cts.stamp
@@ -18,7 +19,7 @@ $(SLICE)/5_route.odb: $(SLICE)/5_route.stamp
 $(SLICE)/6_final.stamp: $(SLICE)/5_route.odb flow/slice/finish.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
 	$(call stamp)
 
-$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/6_final.stamp
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(SLICE)/6_final.stamp
 	$(call run,$(RUN_SLICE) flow/slice/finish.tcl,6_final)
 	$(call unmatched,$(@D)/6_final.log)
 
@@ -44,7 +45,8 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/gds/klayout.lyt $(SLICE_CELL
 	@if grep -E '^\[ERROR\]|Macro not found in LEF' $(@D)/6_gds.log; then rm -f $@; exit 1; fi
 
 # Views of the routed slice, each corner in a session of its own
-$(SLICE)/abstract_final_%.stamp: $(SLICE)/6_final.odb flow/slice/abstract.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
+$(SLICE)/abstract_final_%.stamp: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/abstract.tcl \
+  scripts/annotation.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
 	$(call stamp)
 
 .PRECIOUS: $(SLICE)/abstract_final_%.stamp

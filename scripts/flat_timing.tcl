@@ -91,6 +91,17 @@ checked parasitics {
 # The SRAM views are typical only, so their instances keep the slice's 10% derate
 # here, where the slice's own constraints are not read.
 set ::clock_tree_built 1
+
+# Port budgets count from the register that the top's own session takes as its
+# reference (port_reference.tcl). Flat, the mean arrival would also count the slices'
+# registers, which the top's tree clocks 60 to 80 ps after the spine's.
+set reference $out/$session.reference
+if {![file isfile $reference]} { fail "missing input $reference" }
+source $reference
+foreach clock {core_clk reg_clk sensor_clk} {
+  if {$read_top_spef && ![info exists ::port_reference($clock)]} { fail "$reference names no register for $clock" }
+}
+
 checked constraints {
   read_sdc $sdc
   set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
@@ -100,46 +111,12 @@ checked constraints {
 
 # Parasitic annotation. A driver without a load (the tree's dummy loads, spare
 # outputs) needs no parasitics and is left out of the count.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set unannotated {}
-set partial {}
-set list ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ unannotated} $line]} {
-    set list unannotated
-  } elseif {[regexp {^Found \d+ partially} $line]} {
-    set list partial
-  } elseif {[regexp {^ (\S+)$} $line -> name]} {
-    lappend $list $name
-  }
-}
-
-proc loaded {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-  } else {
-    return 1
-  }
-  if {$net in {"" NULL}} { return 0 }
-  set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-  return [expr {$ends > 1}]
-}
-
-set unannotated_loaded {}
-set unloaded 0
-foreach name $unannotated {
-  if {[loaded $name]} {
-    lappend unannotated_loaded $name
-  } else {
-    incr unloaded
-  }
-}
+source scripts/annotation.tcl
+set annotation_found [parasitic_annotation]
+set annotation [dict get $annotation_found report]
+set unannotated_loaded [dict get $annotation_found unannotated]
+set partial [dict get $annotation_found partial]
+set unloaded [dict get $annotation_found unloaded]
 set slice_pattern "^([join $slices |])/"
 set unannotated_in_slices [lsearch -all -inline -regexp $unannotated_loaded $slice_pattern]
 
@@ -177,6 +154,12 @@ section "Inputs" {
   puts "Slice netlist $slice_netlist"
   puts "Slice parasitics $slice_spef, read for [join $slices {, }]"
   puts "Constraints $sdc"
+  foreach clock {core_clk reg_clk sensor_clk} {
+    if {[info exists ::port_reference($clock)]} {
+      puts [format "Port reference of %s: %s, mean arrival here %.1f ps" $clock $::port_reference($clock) \
+        [mean_clock_arrival $clock]]
+    }
+  }
 }
 
 section "Slack (ps)" {

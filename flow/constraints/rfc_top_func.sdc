@@ -1,6 +1,16 @@
 # rfc_top, functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Ports are referenced to the register nearest the mean clock arrival. Flat timing
+# across both levels sets ::port_reference to the register that the top's own session
+# takes, because a flat mean would also count the slices' registers.
+proc port_reference {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 set core_period 937.5
 
 # Clocks
@@ -27,6 +37,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slice's timing views carry the slice's own derates, so its arcs take none again.
+# Flat, the slices are netlists and the pattern matches nothing.
+set slice_views [get_lib_cells -quiet */rfc_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early 1.0 -cell_delay $slice_views
+  set_timing_derate -late 1.0 -cell_delay $slice_views
+}
+
 # Test controls
 # Functional mode: scan shift and test mode are off. The flow's stages set
 # ::scan_free to leave scan_en free and timed as a port (below), so that its paths to
@@ -41,7 +59,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # North edge, core_clk
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 set north_inputs [get_ports -filter "direction == input" north*]
 set north_outputs [get_ports -filter "direction == output" north*]
 set_input_delay {*}$core_outside -max 470 $north_inputs
@@ -58,7 +76,7 @@ set_output_delay {*}$core_outside -max 330 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
 # Register port, reg_clk
-set reg_outside [at_mean_arrival reg_clk]
+set reg_outside [port_reference reg_clk]
 set csr_inputs [get_ports -filter "direction == input" csr_*]
 set csr_outputs [get_ports -filter "direction == output" csr_*]
 set_input_delay {*}$reg_outside -max 2500 $csr_inputs
@@ -69,7 +87,7 @@ set_output_delay {*}$reg_outside -min 0 $csr_outputs
 # Scan ports. The chains only move data in the shift mode. scan_in lies on the north
 # edge and scan_out on the south edge, so each takes its edge's budget, against the
 # clock of its own chain: chain 38 shifts on reg_clk and chain 39 on sensor_clk.
-set sensor_outside [at_mean_arrival sensor_clk]
+set sensor_outside [port_reference sensor_clk]
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
   regexp {\[([0-9]+)\]} $name -> chain

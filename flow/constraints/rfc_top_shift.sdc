@@ -1,6 +1,16 @@
 # rfc_top, scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# Ports are referenced to the register nearest the mean clock arrival. Flat timing
+# across both levels sets ::port_reference to the register that the top's own session
+# takes, because a flat mean would also count the slices' registers.
+proc port_reference {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 set shift_period 10000
 
 # Clocks
@@ -20,6 +30,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slice's timing views carry the slice's own derates, so its arcs take none again.
+# Flat, the slices are netlists and the pattern matches nothing.
+set slice_views [get_lib_cells -quiet */rfc_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early 1.0 -cell_delay $slice_views
+  set_timing_derate -late 1.0 -cell_delay $slice_views
+}
+
 # Test controls
 # Test mode closes the sensor clock gate, so the sensor's reference pin never sees
 # the shift clock. scan_en stays free so both shift and capture transitions are timed.
@@ -30,7 +48,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Slice buses, core_clk
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 set core_inputs [get_ports -filter "direction == input" {north* south*}]
 set core_outputs [get_ports -filter "direction == output" {north* south*}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
@@ -39,7 +57,7 @@ set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Register port, reg_clk
-set reg_outside [at_mean_arrival reg_clk]
+set reg_outside [port_reference reg_clk]
 set csr_inputs [get_ports -filter "direction == input" csr_*]
 set csr_outputs [get_ports -filter "direction == output" csr_*]
 set_input_delay {*}$reg_outside -max 3000 $csr_inputs
@@ -50,7 +68,7 @@ set_output_delay {*}$reg_outside -min 0 $csr_outputs
 # Scan ports, each against the clock of its own chain. No chain mixes domains: chain
 # 38 shifts on reg_clk, chain 39 on sensor_clk and the others on core_clk, so a port
 # has no path to another clock's flops.
-set sensor_outside [at_mean_arrival sensor_clk]
+set sensor_outside [port_reference sensor_clk]
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
   regexp {\[([0-9]+)\]} $name -> chain

@@ -1,7 +1,7 @@
 # Views of the slice for the top: VIEW=lef for the abstract LEF, or VIEW=ss, tt or ff
 # for that corner's timing view. A session holds one corner only, because with several
 # loaded every view gets the slow corner's clock to output. CHECKPOINT=6_final gives
-# the routed slice's views, on extracted parasitics and the built tree.
+# the routed slice's views, on its extracted SPEF (6_final.spef) and the built tree.
 set build build/rfc_slice
 set stage [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "4_place"}]
 set checkpoint $build/$stage.odb
@@ -14,13 +14,28 @@ if {$view eq "lef"} {
   read_db $checkpoint
   write_abstract_lef -bloat_occupied_layers $build/$name.lef
 } elseif {$stage eq "6_final"} {
+  # The routed slice's wires come from the SPEF that finish.tcl extracted. The timer
+  # takes parasitics only through read_spef: extraction alone leaves them in the
+  # database, and views written so carried pin loads only (clock path 177-198 ps at SS
+  # against 225-286 ps in the slice's clock report).
   set corners $view
   source flow/common/open.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : "$build/6_final.spef"}]
+  read_spef $spef
   set timing_model 1
   set clock_tree_built 1
   read_sdc flow/constraints/rfc_slice_func.sdc
+  # A loaded net without parasitics would be timed as a bare pin load, as in the views
+  # before, so the view is not written
+  source scripts/annotation.tcl
+  set annotation [parasitic_annotation]
+  set missing [concat [dict get $annotation unannotated] [dict get $annotation partial]]
+  puts "Parasitics: [llength $missing] loaded nets unannotated or partial,\
+    [dict get $annotation unloaded] drivers without a load"
+  if {[llength $missing]} {
+    puts [dict get $annotation report]
+    error "[llength $missing] loaded nets of the slice have no parasitics from $spef"
+  }
   write_timing_model -library_name ${name}_$view -cell_name rfc_slice $build/${name}_$view.lib
 } else {
   set corners $view
