@@ -105,6 +105,11 @@ foreach name [lsort [array names sram_pins]] {
   incr index
 }
 global_connect
+
+# Chains stitched again by clock net, now that the tree's leaves are known
+source flow/common/scan.tcl
+source flow/common/scan_restitch.tcl
+scan_restitch {core_clk {0 1 2 3 4 5 6 7}}
 estimate_parasitics -placement
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
