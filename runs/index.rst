@@ -34,7 +34,7 @@ the GDS of each level (``make pictures``, generated files).
      - ``slice-size.rst``
    * - slice-place-01
      - slice
-     - before f80d63d
+     - 6e63269, slice RTL not yet committed
      - global placement
      - -432
      - -386,238
@@ -78,7 +78,7 @@ the GDS of each level (``make pictures``, generated files).
      - ``slice-route-01.rst``
    * - top-congestion-01
      - top
-     - this record's commit
+     - 78e0fe3
      - global route before the tree
      - +35.1 (placed)
      - 0
@@ -100,7 +100,7 @@ the GDS of each level (``make pictures``, generated files).
      - ``slice-route-02.rst``
    * - top-route-01
      - top
-     - this record's commit
+     - b652dee
      - clock tree, global route, detailed route not converged (8 markers); rerun from the floorplan stopped at 870
      - +4.4 (global route)
      - 0
