@@ -44,3 +44,24 @@ scan-sim-ci: $(CHECKS)/rfc_slice_3_global.v
 
 reset-xcheck:
 	@tests/reset_xcheck/run.sh rtl $(CHECKS)/reset_xcheck
+
+# The routed slice's timing views against its netlist and SPEF, SS and FF side by side
+# with a thread each. VIEW_CHECK_LIB names the views, @CORNER@ standing for ss or ff.
+VIEW_CHECK_LIB ?= $(SLICE)/rfc_slice_final_@CORNER@.lib
+VIEW_CHECK_OUT ?= $(CHECKS)/views
+
+.PHONY: view-check
+view-check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	@pids=; for corner in ss ff; do \
+	  env CORNER=$$corner VIEW=$(subst @CORNER@,$$corner,$(VIEW_CHECK_LIB)) OUT=$(VIEW_CHECK_OUT) \
+	    sta -no_splash -threads 1 -exit scripts/view_check.tcl > $(VIEW_CHECK_OUT)/view_check_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in ss ff; do \
+	  table=$(VIEW_CHECK_OUT)/view_check_$$corner.txt; \
+	  if [ -f $$table ]; then cat $$table; else tail -n 20 $(VIEW_CHECK_OUT)/view_check_$$corner.log; fi; \
+	done; \
+	test $$failed -eq 0

@@ -13,14 +13,12 @@ if {![info exists ::scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads of the block's pins
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 5 [all_outputs]
-
-# The slice's timing views are written without the clock driver, because
-# write_timing_model would count its delay into every arc of the view
+# Drivers and loads of the block's pins. The slice's timing views are written without
+# them, because write_timing_model counts a driver's delay into every arc of the view
+# and a load into every clock to output, and the top adds its own again.
 if {![info exists ::timing_model]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
 }
 
 # On-chip variation: 5% on cells and nets, 10% on the SRAMs, which have a typical view only
@@ -35,6 +33,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # the period on every slice port, so the slice keeps 375 ps from pin to register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+
+# The views' arcs don't depend on the budgets. Taken from the clock itself, they leave
+# every port's arrival fixed while abstract.tcl times the slice with and without its
+# derates.
+if {[info exists ::timing_model]} {
+  set outside [list -clock core_clk]
+}
 set spine_budget [expr {0.6 * 937.5}]
 
 # North interface: sample writes, read requests, read responses

@@ -30,12 +30,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The slice's timing views carry the slice's own derates, so its arcs take none again.
-# Flat, the slices are netlists and the pattern matches nothing.
+# A slice's timing view holds one clock to output an arc, its latest, which hold checks
+# would take as the earliest too. Its early derate on data covers the spread: in the
+# slice's own timing, the earliest clock to output was 0.874 to 0.892 of the view's
+# value at SS and FF. Flat, the slices are netlists and the pattern matches nothing.
 set slice_views [get_lib_cells -quiet */rfc_slice]
 if {[llength $slice_views]} {
-  set_timing_derate -early 1.0 -cell_delay $slice_views
-  set_timing_derate -late 1.0 -cell_delay $slice_views
+  set_timing_derate -early -data -cell_delay 0.85 $slice_views
 }
 
 # Test controls
