@@ -164,7 +164,11 @@ signoff: slice-final slice-views top-final
 	@failed=0; \
 	signoff run signoff/rfc_slice.toml -j 8 || failed=1; \
 	signoff run signoff/rfc_top.toml -j 8 || failed=1; \
-	$(MAKE) --no-print-directory flat-timing clock-report || failed=1; \
+	$(MAKE) --no-print-directory view-check flat-timing clock-report || failed=1; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SCAN) || failed=1; \
 	$(MAKE) --no-print-directory reset-xcheck || failed=1; \
+	$(PYTHON) scripts/check_floorplan.py $(SLICE)/3_global.odb || failed=1; \
+	for level in rfc_slice rfc_top; do \
+	  $(PYTHON) scripts/cell_mix.py $(BUILD)/$$level/6_final.v | tee $(BUILD)/$$level/6_final_cells.txt || failed=1; \
+	done; \
 	test $$failed -eq 0
