@@ -88,8 +88,10 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - medium
      - A clock gate closed by ``test_mode`` in front of the reference pin (see S3).
      - signoff timing in ``shift`` (pulse width and the sensor's pins), scan
-     - passes: scan run on ``918292b``; the routed top's sign-off in ``shift`` passes, pulse width and the sensor's
-       pins among it (``top-route-02``, ``08d0c16``)
+     - passes: scan run on ``918292b``; in the routed top's sign-off reports of ``shift`` no clock reaches
+       ``ref_clk`` (``top-route-03``, ``scripts/sensor_excerpt.py``). The sign-off's pulse-width check reads a
+       required width of 0 at ``ref_clk``, where the view asks 8 ns, so the 8 ns is not judged by it. The functional
+       pulse is 9.995 ns in its reports.
    * - R10
      - With a station near each slice, ``hold`` reaches the slice at edge 3 and a read issued then enters the
        transform at edge 4, so one more register breaks the bound.
@@ -165,7 +167,8 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - Its own gate instance with the test enable tied low and the enable ``~test_mode`` only, exempt from the
        ``scan_en`` and reset rules.
      - scan (``test_mode`` and ``scan_en`` high, ``ref_clk`` stays still), signoff timing in ``shift``
-     - passes: bench on ``918292b`` (scan); sign-off timing in ``shift`` not run yet
+     - passes: bench on ``918292b`` (scan); sign-off timing in ``shift`` shows ``ref_clk`` without a clock
+       (``top-route-03``)
    * - S4
      - A temperature crossing qualified by a toggle flips the toggle when the sensor domain is reset after an odd
        number of samples, so the core side stores a false code.

@@ -121,3 +121,27 @@ the GDS of each level (``make pictures``, generated files).
      - 0
      - 2,876 (spine cells; core 69,967)
      - ``top-route-02.rst``
+   * - slice-route-03
+     - slice
+     - c113667
+     - chains restitched by clock net after the tree, views on the routed SPEF with the derates, full sign-off
+       (PASS)
+     - +12.1
+     - 0
+     - +3.5 (FF, func and shift)
+     - 0 (global route)
+     - 0
+     - 5,467 (58.4%, 900 hold buffers)
+     - ``slice-route-03.rst``
+   * - top-route-03
+     - top
+     - 5c3120d
+     - rebuilt from placement on the new slice views, full sign-off (FAIL: slew on the clock pin's net and one port
+       net); flat timing passes in both modes
+     - +8.7
+     - 0
+     - +6.0 (FF, func and shift)
+     - 0 (global route)
+     - 0
+     - 2,927 (spine cells)
+     - ``top-route-03.rst``
