@@ -139,12 +139,17 @@ runs/%_placed.png: scripts/layout_boxes.tcl scripts/layout_picture.py
 	  $(RUN_OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/pictures/$*.log
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/pictures/$*.boxes -rd png=$@ -rd width=640
 
-# Pictures of the routed levels, from their GDS
+# Pictures of the routed levels, from their GDS: every metal, and for the README the
+# signal layers with the M8 and M9 straps faint
 runs/%_routed.png: $(BUILD)/%/6_final.gds scripts/gds_picture.py
 	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=$@ -rd width=640
 
+runs/%_layout.png: $(BUILD)/%/6_final.gds scripts/gds_picture.py
+	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=$@ -rd width=640 -rd straps=faint
+
 .PHONY: pictures
-pictures: runs/rfc_slice_placed.png runs/rfc_top_placed.png runs/rfc_slice_routed.png runs/rfc_top_routed.png
+pictures: runs/rfc_slice_placed.png runs/rfc_top_placed.png runs/rfc_slice_routed.png runs/rfc_top_routed.png \
+  runs/rfc_top_layout.png
 
 # Feed points of the top's supplies for sign-off, one set under each bump, from the
 # top's power grid. The file is committed, so sign-off reads it without a build.

@@ -98,6 +98,51 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers added: $buffered"
 
+# Slow port nets: a port whose own net breaks 70% of the 320 ps slew limit at any pin
+# gets a buffer at the port, so the external driver sees a short wire. The sign-off of
+# top-route-03 found core_clk feeding the root and both slice drivers, the east one
+# 70 um away (407 ps), and sensor_rst_n's buffer far from its port (333 ps, where the
+# parasitics before this stage read under 272 ps, hence the wide margin).
+# repair_design leaves a port's own net alone. A clock port gets the tree's buffer,
+# and every sink of its clock moves behind it alike, so the tree's balance stays.
+set_max_transition [expr {0.70 * 320}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slow_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set slow_ports {}
+foreach line [split $slow_report \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+  set bterm [$block findBTerm $pin]
+  if {$bterm eq "NULL"} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    set bterm NULL
+    foreach candidate [$net getBTerms] {
+      if {[$candidate getIoType] eq "INPUT"} { set bterm $candidate }
+    }
+  }
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni $slow_ports} {
+    lappend slow_ports [$bterm getName]
+  }
+}
+set far_ports 0
+foreach name $slow_ports {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cell [expr {$name in $clock_ports ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($px, [$core xMin] + 1000), [$core xMax] - 1000) / double($dbu)}]
+  set y [expr {min(max($py, [$core yMin] + 1000), [$core yMax] - 1000) / double($dbu)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name port_slow_$far_ports -net_name port_slow_net_$far_ports
+  puts "Port buffer for $name: $cell"
+  incr far_ports
+}
+puts "Port buffers for slow port nets: $far_ports"
+
 # Electrical repair with a margin on the extracted slews, then timing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
