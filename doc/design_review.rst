@@ -116,7 +116,7 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
        (the slice height plus a 5.4 um channel).
        Stacked vias through M7 join M8 to M6.
      - signoff grid and macros at the top, signoff ir
-     - passes: sign-off grid, macros and ir of the routed top (``top-route-02``)
+     - passes: sign-off grid, macros and ir of the routed top (``top-route-03``)
    * - R13
      - Above a slice the top has only vertical M7, so a north pin at x = 40 um above slice 0 cannot reach the spine.
      - medium
@@ -130,8 +130,8 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - Sign-off feeds 16 um pads on M9 under each bump, and the limit is split 0.3% in the slice and 1.7% at the
        top.
      - signoff ir at both levels from the bump map
-     - passes: slice 0.241% against 0.3% (``slice-route-02``); top VDD 1.43%, VSS 1.59%, VDD_SENSOR 1.65% against
-       1.7% (``top-route-02``)
+     - passes: slice 0.241% against 0.3% (``slice-route-03``); top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% against
+       1.7% (``top-route-03``, the sensor's power from its Liberty leakage only)
    * - R15
      - At 0.13 um2 a cell the first outline ignored full scan. Scan flops at 0.36 um2 push the slice core to about
        10,600 um2, not 9,000.

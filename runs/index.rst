@@ -135,13 +135,13 @@ the GDS of each level (``make pictures``, generated files).
      - ``slice-route-03.rst``
    * - top-route-03
      - top
-     - 5c3120d
-     - rebuilt from placement on the new slice views, full sign-off (FAIL: slew on the clock pin's net and one port
-       net); flat timing passes in both modes
-     - +8.7
+     - 5c3120d, then 93950e8
+     - rebuilt from placement on the new slice views; full sign-off FAIL on 5c3120d (slew on the clock pin's net
+       and one port net), PASS on 93950e8 after port buffers in the timing ECO; flat timing passes in both modes
+     - +5.8
      - 0
-     - +6.0 (FF, func and shift)
+     - +3.8 (FF, func and shift)
      - 0 (global route)
      - 0
-     - 2,927 (spine cells)
+     - 2,940 (spine cells)
      - ``top-route-03.rst``

@@ -7,78 +7,80 @@ segments to their requesters in order as blocks. A spine between the slices hold
 port on its own clock and a thermal and droop sensor (a black box) whose alarm stops new work in every slice. The
 block is built in ASAP7 at 1066.7 MHz (937.5 ps), with 12 SRAMs in all, three in each slice.
 
-![Routed block from its GDS (M1 to M9, the M8 and M9 grid on top)](runs/rfc_top_routed.png)
+![Routed block from its GDS (signal layers M1 to M7, the M8 and M9 straps faint)](runs/rfc_top_layout.png)
 
-The placed block (four slice abstracts around the spine, the sensor in the middle) is in `runs/rfc_top_placed.png`,
-and the routed slice, from its GDS, in `runs/rfc_slice_routed.png`.
+The full routed picture with every metal is `runs/rfc_top_routed.png`, the placed block (four slice abstracts around
+the spine, the sensor in the middle) is `runs/rfc_top_placed.png`, and the routed slice is `runs/rfc_slice_routed.png`.
 
 The specification, the interface and the review of the plan are in `doc/`. `runs/` keeps the run table and a
 record of each run that decided something.
 
 ## Status
 
-Both levels are signed off by the sign-off command. The slice's whole `signoff run` gives `SIGNOFF PASS` (28
-checks) on commit `572f30c` (`runs/slice-route-02.rst`). The top's whole `signoff run signoff/rfc_top.toml --record`
-on the database that commit `08d0c16` builds gives `SIGNOFF PASS` (29 checks), with no router marker, DRC and LVS
-clean, in both modes (`runs/top-route-02.rst`). The figures are in `runs/signoff.csv`. The project's own flat timing
-across both levels still misses hold into slice 1 and setup on port paths (below, and in `signoff/pending` as the
-project's own rows). RTL freeze is declared below.
+Both levels are signed off by the sign-off command, and flat timing across both levels passes. The slice's whole
+`signoff run --record` gives `SIGNOFF PASS` (28 checks) on the files of commit `c113667`, with its chains restitched
+by clock net and its views written on its routed SPEF with its derates (`runs/slice-route-03.rst`). The top, rebuilt
+on those views, gives `SIGNOFF PASS` (29 checks) in its whole `signoff run --record` on the database that commit
+`93950e8` builds (`runs/top-route-03.rst`). The figures are in `runs/signoff.csv`. Flat timing of the top with its
+four routed slices (`make flat-timing`) meets setup and hold in both modes at SS and FF, with no endpoint
+unconstrained and no net unannotated. No sign-off item is open, so `signoff/pending` is gone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +14.4 ps; top +6.1 ps (sign-off, extracted, views of the slice) | slice-route-02, top-route-02 (`08d0c16`) |
-| Hold, SS and FF, 8 ps uncertainty | no violation | slice +5.7 ps (func and shift); top +5.6 ps at FF in both modes (sign-off) | slice-route-02, top-route-02 (`08d0c16`) |
-| Flat timing, both levels (own check) | no violation | func SS setup -72.7 ps (port paths, see below); hold into slice 1 -15.9 ps at FF (both modes) | top-route-02 (`make flat-timing`, `08d0c16`) |
+| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | slice-route-03, top-route-03 (`93950e8`) |
+| Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | slice-route-03, top-route-03 (`93950e8`) |
+| Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | top-route-03 (`make flat-timing`, `93950e8`) |
 | Write throughput, worst slice | 2 cycles per block | 2.000 (south channel at full rate and at one beat in two) | bench, test=workload |
 | Read throughput, worst slice | 1 cycle per block | 1.000 | bench, test=workload |
 | Read latency, uncontended, worst slice | at most 15 cycles | 10 | bench, test=latency |
 | Alarm to last block entering a transform | at most 4 cycles | 2 | bench, test=alarm |
-| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 1.65% | slice-route-02, top-route-02 (`08d0c16`) |
+| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | slice-route-03, top-route-03 (`93950e8`) |
 | Slice cells (estimate) | about 26,000 | 32,400 at TRIAL_COUNT 3, the nearest value (35,192 at 6) | slice-size |
 | Top cells, slices excluded (estimate) | about 14,000 | 15,307 after synthesis | top-place-01 |
-| Slice utilization | 56% | 56.2% placed; 59.7% routed (36,358 cells, 3,179 hold buffers) | slice-place-02, slice-route-02 |
+| Slice utilization | 56% | 56.2% placed; 58.4% routed (34,080 cells, 900 hold buffers) | slice-place-02, slice-route-03 |
 | Channel between slices | at most 10 um | 5.4 um | top-place-01 |
 | Block aspect ratio | about 1.2:1 | 292.2 x 247.3 um, 1.18:1 | top-place-01 |
-| SLVT share | at most 35% of cells | slice 3.3%, top 5.8% (placed) | slice-place-02, top-place-01 |
-| Clock trees, SS (own figure) | - | slice 225 to 286 ps, 61 ps skew; top core_clk 350 to 403 ps, 52.5 ps skew over its 3,851 registers | slice-route-02, top-route-02 (`make clock-report`) |
-| DRC and LVS | clean | both levels: DRC 0 beyond stock markers, LVS pass, 0 router markers | slice-route-02, top-route-02 |
-| Scan | 8 chains per slice, 8 at top | shift simulation passes on both routed netlists: slice 8 chains of 926 to 927 flops, top 40 chains (32 through the slices, 8 of its own of 15 to 642 flops) | top-route-02 (`make scan-sim` on the final netlists) |
-| Power on the workload | (no limit) | slice 31.2 mW; top 140.3 mW (slices 124.9, sensor 4.2, spine 11.2) | slice-route-02, top-route-02 |
+| SLVT share | at most 35% of cells | slice 3.5%, top 2.5% (final netlists) | slice-route-03, top-route-03 |
+| Clock trees, SS (own figure) | - | slice 225 to 285 ps, 60.6 ps skew; top core_clk 348 to 382 ps, 34.5 ps skew over its 3,851 registers | slice-route-03, top-route-03 (`make clock-report`) |
+| DRC and LVS | clean | both levels: DRC 0 beyond stock markers, LVS pass, 0 router markers | slice-route-03, top-route-03 |
+| Scan | 8 chains per slice, 8 at top | shift simulation passes on both routed netlists: slice 8 chains of 926 to 927 flops, top 40 chains (32 through the slices, 8 of its own of 15 to 642 flops) | top-route-03 (`make scan-sim` on the final netlists) |
+| Power on the workload | (no limit) | slice 31.2 mW; top 138.4 mW (slices 124.9, sensor 2.1 from its Liberty leakage, spine 11.4) | slice-route-03, top-route-03 |
 
-Flat timing (`make flat-timing`, the sign-off netlists and SPEF of both levels in one sta session a mode and corner)
-shows two things that the top's sign-off, which times the slices by their views, does not:
-
-- Setup of the port paths reads up to 72.7 ps worse: the port budgets are taken from the mean clock arrival of the
-  level's registers, and flat that mean takes in the slices' registers, which arrive 60 to 80 ps after the spine's.
-  Paths across the slices' edges meet setup flat except two SI pins in slice 2 (-5.8 and -2.6 ps at SS).
-- Hold from the spine into slice 1 misses by up to 15.9 ps at FF (func and shift), where the top's own timing of
-  the routed database found no slice input under 35 ps. The slice's FF view asks 51 to 59 ps of hold at such a
-  pin, and flat the slice's clock reaches the flop some 145 ps after the pin. `flow/slice/abstract.tcl` extracts
-  parasitics before it writes each view but never reads them into the timer (no `read_spef`), so the views most
-  likely leave out the slice's wires: their clock tree path is 177 to 198 ps at SS, against 225 to 286 ps in the
-  slice's clock report, and the top's tree was balanced to them. Rewriting the views with the SPEF read, then the
-  top's tree on them, is the next step; it was found by reading the script, and not yet run.
+The top's sign-off times the slices by their views. `make view-check` compares a view with the slice's netlist and
+SPEF at eleven pins and the clock latency, and the views of this run agree within 0.9 ps. Two things no view carries
+are covered by margins and by flat timing: the view's setup and hold values are scalars, so the input slew at a pin
+does not reach them (up to 14.6 ps at SS with a BUFx2 in front of a long port wire), and it holds one clock to output
+an arc, so the top's SDCs give the slice cell an early data derate of 0.85 (flat, hold out of the slices is +38 ps
+at FF).
 
 RTL freeze: the RTL in `rtl/` (unchanged since `f80d63d`) and the views in `views/` (since `918292b`) are frozen,
 and every layout figure above comes from them. From now on the RTL changes only for a reason from a report, a review
 or a failing test, recorded in `runs/`. CI runs the coverage check on both levels from this point. The bench
-(`tb/rfc_top_tb.sv`) now turns assertions off until the core reset has reached the slices: the sign-off's gate-level
+(`tb/rfc_top_tb.sv`) turns assertions off until the core reset has reached the slices: the sign-off's gate-level
 runs of the top start from random state, and the slices' RTL assertions fired before any reset (`top-route-02`).
 
 The mutant check of the sign-off command passes at both levels. One survivor stays listed: the reset of
-`forward_transform`'s valid pipeline only opens clock gates of registers that are reloaded before use, so no port
-shows it. RTL assertions are not guarded against a simulation that starts from random state before the first reset;
-the bench starts them after the reset instead.
+`forward_transform`'s valid pipeline (`coefficient_valid` in slice 2). Without it the bit loads `column_valid`,
+which the reset has already cleared, so it differs only in the cycle after a reset edge. It then opens the trials'
+payload gates for one extra cycle, and they reload registers that are rewritten before use, so no port shows it. A
+bench check that watched the transform's valid pipeline and the payload gates after each core reset caught it in a
+repeated mutant run, but the sign-off's design check (`bench/inside`) rejects a bench that reaches inside the
+design, so the check was not kept.
 
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
-bench (twelve runs) with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, flat timing run, the
-clock reports and the scan shift simulations of both routed levels, the four-state reset check, and the bump map for
-the top's IR analysis.
+bench with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, the slice's views checked against its
+netlist, flat timing across both levels, the clock reports and the scan shift simulations of both routed levels, the
+four-state reset check, and the bump map for the top's IR analysis.
 
 Open:
-- Flat hold into the slices (-15.9 ps at FF) and the slices' views written without their parasitics (above).
-- The sensor's power is counted twice: its Liberty view has 2.1 mW of leakage and the sign-off adds the 2.1 mW of
-  `power.macro_mw`, so the top's 140.3 mW is 2.1 mW high.
+- `make signoff` has not been run from a clean checkout with an empty `build/`. Both levels' figures above come from
+  stage-by-stage runs on this machine. The slice's tree and route stages ran before its SDC gained the lines that
+  apply only when its views are written.
+- The sign-off's pulse-width check reads a required width of 0 at the sensor's `ref_clk`, where the sensor's view
+  asks 8 ns, so that limit is not judged by it. The functional pulse is 9.995 ns in its reports
+  (`scripts/sensor_excerpt.py`, which also lists the alarm's setup and the temperature code's hold as reported only
+  at their capturing registers).
+- The mutant survivor above.
 - The flow scripts of the two levels repeat some report and repair blocks (found by the repository's duplicate
   check); they are left as plain command sequences.
 
@@ -111,9 +113,10 @@ Other targets:
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-timing`, `make top-final` | the top's clock trees, routing, the ECO of the route's last markers, the timing ECO on extracted parasitics, fill, final views and GDS with the slices merged |
 | `make bumps` | the feed points of the top's supplies for sign-off (`signoff/rfc_top.bumps.toml`, committed) |
 | `make scan-sim` | scan shift simulation of both placed netlists (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST` for others) |
-| `make flat-timing` | flat timing of the top with its four slices, from both levels' sign-off netlists and SPEF |
+| `make flat-timing` | flat timing of the top with its four slices, from both levels' sign-off netlists and SPEF, ports referenced as in the top's own session |
+| `make view-check` | the routed slice's timing views against its netlist and SPEF, at SS and FF |
 | `make clock-report` | insertion delay, skew and slew of each clock of a routed level |
-| `make signoff` | both levels to GDS, sign-off of the slice and then the top, and the project's own scripts |
+| `make signoff` | both levels to GDS, sign-off of the slice and then the top, and the project's own scripts (view check, flat timing, clock report, scan shift simulation, reset check, floorplan check, cell mix) |
 | `make reset-xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make pictures` | the layout pictures in `runs/` |
 
