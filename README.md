@@ -96,8 +96,8 @@ The test command, run by CI, is:
 
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
-four-state reset check, and the top's synthesis with its early sign-off. It took 9 minutes on a clean clone with
-an empty HOME on an idle machine (commit `9429ae6`), and 18 while the top's sign-off ran (commit `572f30c`).
+four-state reset check, and the top's synthesis with its early sign-off. It took 11 minutes on a clean clone with
+an empty HOME on an idle machine (commit `8a501ad`), and 16 while the top's sign-off ran (commit `93950e8`).
 
 Other targets:
 
