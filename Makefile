@@ -161,19 +161,48 @@ bumps: signoff/rfc_top.bumps.toml
 
 # Whole sign-off from a clean checkout: both levels to GDS, the slice's run before the
 # top's, which needs it, then the project's own scripts on the final netlists. It
-# takes hours, so it stays out of CI. Every step runs, and any failure fails the target.
+# takes hours, so it stays out of CI. With make -j 3 the slice's sign-off runs beside
+# the top's flow, and the own scripts beside the top's sign-off. Each part writes its
+# exit status and wall-clock time under build/signoff/; every part runs, and any
+# failure fails the target. SIGNOFF_FLAGS passes flags to both sign-off runs (for
+# example --release --record).
 FINAL_SCAN := SCAN_SLICE_NETLIST=$(SLICE)/6_final.v SCAN_TOP_NETLIST=$(TOP)/6_final.v
+SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 10
+STATUS := $(BUILD)/signoff/status
 
-.PHONY: signoff
-signoff: slice-final slice-views top-final
-	@failed=0; \
-	signoff run signoff/rfc_slice.toml -j 8 || failed=1; \
-	signoff run signoff/rfc_top.toml -j 8 || failed=1; \
+# Run $(1), log it to $(STATUS)/$(2).log, write its exit status to $(STATUS)/$(2).rc and
+# its time to $(STATUS)/$(2).time, and never stop make
+define status
+	@mkdir -p $(STATUS)
+	@echo "Running $(2)"
+	@/usr/bin/time -f '$(2) %e s %M kB' -o $(STATUS)/$(2).time bash -o pipefail -c '$(1)' \
+	  > $(STATUS)/$(2).log 2>&1; echo $$? > $(STATUS)/$(2).rc; cat $(STATUS)/$(2).time; tail -n 1 $(STATUS)/$(2).log
+endef
+
+.PHONY: signoff signoff-slice-status signoff-top-status signoff-own-status
+signoff-slice-status: slice-final slice-views
+	$(call status,signoff run signoff/rfc_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS),signoff_rfc_slice)
+
+signoff-top-status: top-final
+	$(call status,signoff run signoff/rfc_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),signoff_rfc_top)
+
+signoff-own-status: slice-final slice-views top-final
+	$(call status,failed=0; \
 	$(MAKE) --no-print-directory view-check flat-timing clock-report || failed=1; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SCAN) || failed=1; \
 	$(MAKE) --no-print-directory reset-xcheck || failed=1; \
 	$(PYTHON) scripts/check_floorplan.py $(SLICE)/3_global.odb || failed=1; \
 	for level in rfc_slice rfc_top; do \
 	  $(PYTHON) scripts/cell_mix.py $(BUILD)/$$level/6_final.v | tee $(BUILD)/$$level/6_final_cells.txt || failed=1; \
+	done; \
+	test $$failed -eq 0,own_checks)
+
+signoff: signoff-slice-status signoff-top-status signoff-own-status
+	@failed=0; for part in signoff_rfc_slice signoff_rfc_top own_checks; do \
+	  rc=$$(cat $(STATUS)/$$part.rc 2>/dev/null || echo missing); \
+	  echo "$$part: exit $$rc, $$(cut -d' ' -f2-3 $(STATUS)/$$part.time 2>/dev/null)"; \
+	  test "$$rc" = 0 || failed=1; \
 	done; \
 	test $$failed -eq 0
