@@ -24,7 +24,8 @@ flat_corners = $(foreach corner,SS FF,$(subst @CORNER@,$(corner),$(1)))
 .PHONY: flat-timing
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(call flat_corners,$(FLAT_SLICE_SPEF)) \
   $(if $(filter 1,$(FLAT_NO_TOP_SPEF)),,$(call flat_corners,$(FLAT_TOP_SPEF))) \
-  scripts/flat_timing.tcl scripts/annotation.tcl scripts/port_reference.tcl flow/constraints/rfc_top_func.sdc flow/constraints/rfc_top_shift.sdc
+  scripts/flat_timing.tcl scripts/flat_session.tcl scripts/annotation.tcl scripts/port_reference.tcl \
+  flow/constraints/rfc_top_func.sdc flow/constraints/rfc_top_shift.sdc
 	@mkdir -p $(FLAT)
 	@rm -f $(addprefix $(FLAT)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
 	@echo "Running the top's port references: $(FLAT_SESSIONS)"

@@ -46,7 +46,7 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/gds/klayout.lyt $(SLICE_CELL
 
 # Views of the routed slice, each corner in a session of its own
 $(SLICE)/abstract_final_%.stamp: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/abstract.tcl \
-  scripts/annotation.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
+  scripts/annotation.tcl scripts/timing_model.tcl $(SLICE_SDC) $(OPENROAD_SCRIPTS) FORCE
 	$(call stamp)
 
 .PRECIOUS: $(SLICE)/abstract_final_%.stamp

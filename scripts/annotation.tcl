@@ -3,6 +3,20 @@
 # of loaded nets without parasitics), partial (partially annotated drivers) and unloaded
 # (drivers without a load: the tree's dummy loads and spare outputs, which need none).
 
+# Stop on a loaded net without parasitics, which would be timed as a bare pin load.
+# what names the design in the message. Returns the dict of parasitic_annotation.
+proc require_annotation {what} {
+  set annotation [parasitic_annotation]
+  set missing [concat [dict get $annotation unannotated] [dict get $annotation partial]]
+  puts "Parasitics: [llength $missing] loaded nets unannotated or partial,\
+    [dict get $annotation unloaded] drivers without a load"
+  if {[llength $missing]} {
+    puts [dict get $annotation report]
+    error "[llength $missing] loaded nets of $what have no parasitics"
+  }
+  return $annotation
+}
+
 proc annotation_loaded {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {

@@ -1,5 +1,6 @@
 # Flat timing of the top with its routed slices (sta), one corner and one mode a session
 source flow/common/platform.tcl
+source scripts/flat_session.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -16,26 +17,6 @@ set session ${mode}_$corner
 set report $out/$session.rpt
 set summary $out/$session.summary
 file delete $report $summary
-
-proc fail {message} {
-  puts stderr "FAIL $::session: $message"
-  exit 1
-}
-
-# Run a step with its messages caught, and fail on an error or on any name that it
-# can't find. Physical-only cells (taps, fillers, decaps) have no Liberty and are
-# left to black boxes.
-proc checked {step script} {
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $script} result]
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {$code} { fail "$step: $result" }
-  foreach line [split $messages \n] {
-    if {[regexp {module (TAPCELL|FILLER|DECAP)\S* not found} $line]} continue
-    if {[regexp {not found|no valid objects} $line]} { fail "$step: $line" }
-  }
-}
 
 # Append to the report
 proc section {title script} {

@@ -1,19 +1,24 @@
-# The routed slice's timing view against its netlist and SPEF (sta), one corner a run
+# A level's timing view against its netlist and SPEF (sta), one corner a run: the
+# routed slice's (LEVEL=rfc_slice, the default), or the block's against flat timing of
+# both levels' netlists (LEVEL=rfc_top)
 source flow/common/platform.tcl
+source scripts/flat_session.tcl
 
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "rfc_slice"}]
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set out $::env(OUT)
 set part [expr {[info exists ::env(VIEW_CHECK_PART)] ? $::env(VIEW_CHECK_PART) : "netlist"}]
 set build build/rfc_slice
-set period 937.5
 
 # Timed alike, the view and the netlist agree to 0.01 ps on every input and latency
 # figure, so the tolerance is no noise allowance. It is kept below the top's 8 ps hold
 # uncertainty. The view's earliest clock to output may lie below the netlist's, which
-# is safe for hold at the top, by up to spread ps.
+# is safe for hold at the top, by up to spread ps, and its latest clock to output
+# may lie above the netlist's, safe for setup, by up to late ps.
 set tolerance 5.0
 set spread 30.0
+set late $tolerance
 
 file mkdir $out
 set figures_file $out/view_check_${corner}_$part.figures
@@ -37,13 +42,33 @@ proc link {top} {
   }
 }
 
-# Pins compared
-set inputs {north_wr_valid north_wr_data[0] north_rd_valid north_rd_addr[0] south_ret_valid south_ret_data[0] hold core_rst_n}
-set outputs {north_rsp_valid south_wr_valid event_block}
-set clock_pin core_clk
+# Pins compared, each with its clock, and the clocks' periods
+if {$level eq "rfc_slice"} {
+  set periods {core_clk 937.5}
+  set inputs {north_wr_valid north_wr_data[0] north_rd_valid north_rd_addr[0] south_ret_valid south_ret_data[0]
+    hold core_rst_n}
+  set outputs {north_rsp_valid south_wr_valid event_block}
+  foreach pin [concat $inputs $outputs] { dict set clocks $pin core_clk }
+} else {
+  set periods {core_clk 937.5 reg_clk 5000}
+  set inputs {north0_wr_valid north2_wr_data[0] north1_rd_addr[0] south1_ret_valid south3_ret_data[0] core_rst_n
+    csr_req csr_wdata[0] reg_rst_n}
+  set outputs {north0_rsp_valid south1_wr_valid csr_ack csr_rdata[0]}
+  foreach pin [concat $inputs $outputs] {
+    dict set clocks $pin [expr {[regexp {^(csr|reg)_} $pin] ? "reg_clk" : "core_clk"}]
+  }
 
-# Plain budgets of our own: an input or output delay of 0 against core_clk on each
-# compared pin, so that its slack or arrival is the slice's own share of the period.
+  # The block's clock to output is half as long again as the slice's, and so is the
+  # reach of the early derate below it (37 ps at SS). Its view also puts an output's
+  # whole load on the driver, where the flat netlist sees the external load beyond the
+  # port's wire, so on outputs with long port wires (csr_ack and csr_rdata, 18 to 26 fF)
+  # the view's latest clock to output lies above the netlist's, by 13 ps at SS.
+  set spread 50.0
+  set late 20.0
+}
+
+# Plain budgets of our own: an input or output delay of 0 against its clock on each
+# compared pin, so that its slack or arrival is the level's own share of the period.
 # On the netlist they replace the SDC's budgets on the same clock edge, reference pin
 # included, which sdc.tcl allows because nothing is unset.
 # Both sides get the same load on outputs. Inputs have no driver: the view's checks
@@ -52,12 +77,14 @@ set clock_pin core_clk
 # to 9.9 ps worse than the netlist at SS. Flat timing covers that part.
 proc own_delays {} {
   foreach pin $::inputs {
-    set_input_delay -clock core_clk -max 0 [get_ports $pin]
-    set_input_delay -clock core_clk -min 0 [get_ports $pin]
+    set clock [dict get $::clocks $pin]
+    set_input_delay -clock $clock -max 0 [get_ports $pin]
+    set_input_delay -clock $clock -min 0 [get_ports $pin]
   }
   foreach pin $::outputs {
-    set_output_delay -clock core_clk -max 0 [get_ports $pin]
-    set_output_delay -clock core_clk -min 0 [get_ports $pin]
+    set clock [dict get $::clocks $pin]
+    set_output_delay -clock $clock -max 0 [get_ports $pin]
+    set_output_delay -clock $clock -min 0 [get_ports $pin]
     set_load 5 [get_ports $pin]
   }
 }
@@ -101,7 +128,7 @@ proc output_figures {pin} {
 proc latency_figures {pin} {
   unset_timing_derate
   sta::redirect_string_begin
-  report_clock_latency -clocks core_clk -include_internal_latency -digits 3
+  report_clock_latency -clocks $pin -include_internal_latency -digits 3
   set report [sta::redirect_string_end]
   set min ""
   set max ""
@@ -115,7 +142,7 @@ proc all_figures {} {
   set ::figures {}
   foreach pin $::inputs { input_figures $pin }
   foreach pin $::outputs { output_figures $pin }
-  latency_figures $::clock_pin
+  foreach pin [dict keys $::periods] { latency_figures $pin }
   set file [open $::figures_file w]
   foreach row $::figures { puts $file $row }
   close $file
@@ -131,12 +158,12 @@ if {$part eq "view"} {
   foreach lib [concat $cell_views [list $view]] {
     read_liberty $lib
   }
-  set cells [get_lib_cells -quiet */rfc_slice]
-  if {[llength $cells] != 1} { fail "$view holds [llength $cells] cells named rfc_slice" }
+  set cells [get_lib_cells -quiet */$level]
+  if {[llength $cells] != 1} { fail "$view holds [llength $cells] cells named $level" }
   set cell_name [get_full_name $cells]
 
   set ports {}
-  foreach pin [concat $inputs $outputs [list $clock_pin]] {
+  foreach pin [concat $inputs $outputs [dict keys $periods]] {
     if {![llength [get_lib_pins -quiet $cell_name/$pin]]} { fail "$pin is missing from $view" }
     set bus [regsub {\[\d+\]$} $pin ""]
     if {[dict exists $ports $bus]} continue
@@ -159,18 +186,21 @@ if {$part eq "view"} {
   }
   set connections {}
   foreach bus [dict keys $ports] { lappend connections ".$bus\($bus\)" }
-  puts $file "  rfc_slice slice ([join $connections {, }]);"
+  puts $file "  $level view ([join $connections {, }]);"
   puts $file "endmodule"
   close $file
   read_verilog $wrapper
   link view_check_top
 
-  # The slice's clock, and the derates that the top's SDC gives every cell and the
-  # slice's view
-  create_clock -name core_clk -period $period [get_ports core_clk]
-  set_propagated_clock [get_clocks core_clk]
-  set_clock_uncertainty -setup 28 [get_clocks core_clk]
-  set_clock_uncertainty -hold 8 [get_clocks core_clk]
+  # The level's clocks, and the derates that the top's SDC gives every cell and the
+  # slice's view. The block's view takes the slice's early derate, which its users
+  # must give it too.
+  dict for {clock period} $periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 28 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
@@ -181,20 +211,29 @@ if {$part eq "view"} {
   exit 0
 }
 
-# Netlist side: the routed slice on its SPEF, timed as when its views are written
+# Netlist side, timed as when the level's views are written: the routed slice on its
+# SPEF, or the block flat on the netlists and SPEF of both levels
 file delete $table_file $out/view_check_${corner}_view.figures
-foreach file [list $build/6_final.v $build/6_final.spef flow/constraints/rfc_slice_func.sdc $view] {
-  if {![file isfile $file]} { fail "missing input $file" }
+if {![file isfile $view]} { fail "missing view $view" }
+if {$level eq "rfc_slice"} {
+  set netlist_file $build/6_final.v
+  foreach file [list $netlist_file $build/6_final.spef flow/constraints/rfc_slice_func.sdc] {
+    if {![file isfile $file]} { fail "missing input $file" }
+  }
+  foreach lib $cell_views {
+    read_liberty $lib
+  }
+  read_verilog $netlist_file
+  link rfc_slice
+  read_spef $build/6_final.spef
+  set ::timing_model 1
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/rfc_slice_func.sdc
+} else {
+  set netlist_file $::env(TOP_NETLIST)
+  open_flat_session $corner $netlist_file $::env(TOP_SPEF) $::env(SLICE_NETLIST) $::env(SLICE_SPEF)
+  block_view_constraints
 }
-foreach lib $cell_views {
-  read_liberty $lib
-}
-read_verilog $build/6_final.v
-link rfc_slice
-read_spef $build/6_final.spef
-set ::timing_model 1
-set ::clock_tree_built 1
-read_sdc flow/constraints/rfc_slice_func.sdc
 
 set problems {}
 source scripts/annotation.tcl
@@ -202,14 +241,14 @@ set annotation [parasitic_annotation]
 set missing [concat [dict get $annotation unannotated] [dict get $annotation partial]]
 puts "Parasitics: [llength $missing] loaded nets unannotated or partial"
 if {[llength $missing]} {
-  lappend problems "[llength $missing] loaded nets of the slice have no parasitics, first [lindex $missing 0]"
+  lappend problems "[llength $missing] loaded nets of $level have no parasitics, first [lindex $missing 0]"
 }
 
 own_delays
 all_figures
 
 # View side in a session of its own, because the netlist's module and the view's
-# cell share the name rfc_slice
+# cell share the level's name
 set ::env(VIEW_CHECK_PART) view
 if {[catch {exec [info nameofexecutable] -no_splash -threads [sta::thread_count] -exit [info script] \
               >@ stdout 2>@ stderr} result]} {
@@ -232,7 +271,8 @@ set model [read_figures $out/view_check_${corner}_view.figures]
 
 # Table
 set row "%-20s %-18s %10s %10s %11s"
-set lines [list "View check at $corner: $view against $build/6_final.v (ps, tolerance $tolerance)" \
+set lines [list "View check at $corner: $view against $netlist_file" \
+  "(ps, tolerance $tolerance, clock to out min down to -$spread, max up to +$late)" \
   [format $row Pin Check Netlist View Difference]]
 foreach figure $figures {
   lassign $figure pin check
@@ -251,6 +291,8 @@ foreach figure $figures {
   set difference [expr {$b - $a}]
   if {$check eq "clock to out min"} {
     set mark [expr {$difference > $tolerance || $difference < -$spread ? " *" : ""}]
+  } elseif {$check eq "clock to out max"} {
+    set mark [expr {$difference > $late || $difference < -$tolerance ? " *" : ""}]
   } else {
     set mark [expr {abs($difference) > $tolerance ? " *" : ""}]
   }
@@ -263,7 +305,7 @@ if {[llength $problems]} {
   lappend lines "FAIL view check $corner: [llength $problems] problems"
   foreach problem $problems { lappend lines "  $problem" }
 } else {
-  lappend lines "PASS view check $corner: every figure within $tolerance ps"
+  lappend lines "PASS view check $corner: every figure within its limits"
 }
 set file [open $table_file w]
 puts $file [join $lines \n]
