@@ -131,6 +131,7 @@ slice-ci: $(SLICE)/3_global.odb
 -include flow/top_finish.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 # Layout pictures for runs/ and the README, from the placed checkpoints
 runs/%_placed.png: scripts/layout_boxes.tcl scripts/layout_picture.py
@@ -164,8 +165,9 @@ bumps: signoff/rfc_top.bumps.toml
 # takes hours, so it stays out of CI. With make -j 3 the slice's sign-off runs beside
 # the top's flow, and the own scripts beside the top's sign-off. Each part writes its
 # exit status and wall-clock time under build/signoff/; every part runs, and any
-# failure fails the target. SIGNOFF_FLAGS passes flags to both sign-off runs (for
-# example --release --record).
+# failure fails the target. SIGNOFF_FLAGS passes flags to both sign-off runs, for
+# example --release, which compares the figures with runs/signoff.csv. Sign-off
+# refuses --record together with --release: the record is written in a run of its own.
 FINAL_SCAN := SCAN_SLICE_NETLIST=$(SLICE)/6_final.v SCAN_TOP_NETLIST=$(TOP)/6_final.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_SLICE_JOBS ?= 4
