@@ -445,17 +445,66 @@ it from ``core_clk``.
 gates. Only the sensor's reference pin is behind it: the sensor-side flops of the temperature crossing run on the
 free ``sensor_clk``, so they stay on scan.
 
-Inside a slice, ``core_clk`` is a BUFx12 tree from the pin on the spine edge, with sinks clustered within 20 um. The
-SRAMs' clock pins are taken off the net for the build, and each SRAM then gets a BUFx12 of its own, driven from the
-net that feeds the nearest leaf buffer, so it is clocked with the flops around it without loading their leaf. At
-the slow corner the slice's registers see 225 to 286 ps of insertion delay from the pin (run slice-route-02).
+Inside a slice, ``core_clk`` is a BUFx12 tree from the pin on the spine edge, with sinks clustered within 20 um, at
+most 16 to a cluster. The SRAMs' clock pins are taken off the net for the build, and each SRAM then gets a BUFx12 of
+its own, driven from the net that feeds the nearest leaf buffer (5.0 to 7.2 um away in ``slice-route-03``), so it is
+clocked with the flops around it without loading their leaf.
 
 At the top, the root buffer stands at the channel's mouth, the nearest rows to the west clock pin, and the tree
 starts at the middle of the spine. The slices' clock pins are taken off the net for the build, because each slice
 has its own tree behind the pin and its port budgets count from its registers' mean arrival. Each pair of slices
 (west and east) gets its own driver, tapped from the clock pin, the root's output or a delay buffer after it,
 wherever the pins' arrival plus the slice's insertion (from its Liberty view) comes nearest to the spine flops' mean
-arrival. The sensor's ``core_clk`` pin joins the leaf of ``alarm_q``, the flop that captures its alarm.
+arrival. In ``top-route-03`` both drivers tap the clock pin's net itself, without a delay buffer, since the slices'
+views ask 198 ps of insertion at SS. The timing ECO then put a BUFx12 at the clock port, which drives the root and
+both pair drivers, so every sink moved behind it alike. After the tree stage the slices' registers came 2.9 to 9.1 ps
+after the spine flops' mean at SS and 6.8 to 13.0 ps after it at FF (``build/rfc_top/4_cts_tree.rpt``). These
+figures rest on the slices' views and are estimates. The sensor's ``core_clk`` pin joins the leaf of ``alarm_q``, the
+flop that captures its alarm.
+
+The trees as built, from ``make clock-report`` at SS (no derates, ``build/checks/clocks/``) and from the sign-off
+reports (SS, with derates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 17 9 25 18
+
+   * - Tree
+     - Registers
+     - Insertion (ps)
+     - Skew (ps)
+     - Tree cells
+     - Sign-off latency, skew, slew (ps)
+   * - Slice ``core_clk`` (``slice-route-03``)
+     - 7,411
+     - 224.6 to 285.2 (SRAM clock pins 267.4 to 289.7)
+     - 60.6
+     - 698 buffers, 31 clock gates, 243 dummy loads
+     - 261, 57, 21.0
+   * - Top ``core_clk`` (``top-route-03``)
+     - 3,851
+     - 347.8 to 382.3
+     - 34.5
+     - 340 buffers, 242 dummy loads
+     - 359, 33, 40.4
+   * - Top ``reg_clk``
+     - 71
+     - 182.9 to 196.0
+     - 13.1
+     - 10 buffers, 7 dummy loads
+     -
+   * - Top ``sensor_clk``
+     - 15
+     - 181.0 to 181.2
+     - 0.2
+     - 6 buffers, 1 clock gate, 1 dummy load
+     -
+
+The clock report drives each clock pin with the SDC's BUFx2. The slice's timing view starts its clock tree path at
+the undriven pin (``doc/partition.rst``) and reads 52 to 62 ps less at SS, and in the block the top's tree drives the
+pin. The SRAMs' clock pins load the tree through their typical-only views, so their arrivals
+are estimates. The top's register count covers the spine only, and the slices' clock pins and the sensor are its
+macros.
 
 Each domain has its own reset pin (``core_rst_n``, ``reg_rst_n``, ``sensor_rst_n``), active low and asynchronous at
 the pin. ASAP7 has no scan flop with an asynchronous reset, so every flop uses a synchronous reset, and each reset
@@ -607,16 +656,17 @@ leaving 375 ps inside the slice, or 347 ps after the 28 ps uncertainty, for the 
 boundary flop. The spine's 562.5 ps covers the station's clock-to-output, the skew between the top's tree and the
 slice's own tree, and up to about 225 um of wire from a north station to the far end of slice 2 or 3. At the kit's
 average signal wire (32 ohm/um, 0.17 fF/um) 225 um of unrepeated wire is about 7.3 kohm and 39 fF, or 140 ps of
-Elmore delay, so the split leaves room on both sides. In ``shift`` the same rule gives 6.0 ns of the 10 ns period to
-the spine side, which includes the tester's 3.0 ns on ``scan_in`` and ``scan_out``. The placed spine will replace
-these figures.
+Elmore delay, so the split leaves room on both sides. In ``shift`` every slice port gives the spine the tester's
+3.0 ns of the 10 ns period, the same budget that the top's own ports take. The budget of each port class and the
+slack that each side left in flat timing of the routed block are in ``doc/partition.rst``.
 
 The reset is the one exception. ``core_rst_n`` reaches every control register of the slice and also forces the
 ready outputs low directly, so the path from the reset pin through the slice to ``north_wr_ready`` has to fit in one
 cycle together with the spine's share. The slice's reset is driven by the spine's own reset flop for that slice
 (``core_rst_slice_q``), which is placed at the slice's reset pin, so its side is a clock-to-output and a short wire.
-The slice therefore gives ``core_rst_n`` 20% of the period, 187.5 ps, and keeps the rest. With 60% the first slice
-placement missed by 432 ps on this path.
+The slice therefore gives ``core_rst_n`` 20% of the period, 187.5 ps, and keeps the rest, and the path through the
+slice to a ready output keeps the 187.5 ps that the two spine shares leave. With 60% the first slice placement missed
+by 432 ps on this path.
 
 Write queue depth
 -----------------
@@ -635,9 +685,9 @@ Floorplan
 Slice outline
 -------------
 
-The first estimate of a slice is about 5,000 scan flops (``SDFHx1_ASAP7_75t_R`` is 1.35 x 0.27 um, 0.36 um2) and
-21,000 other cells at 0.09 um2, plus 15% for the clock tree and repair. Utilization here counts the SRAMs with the
-cells over the whole core.
+The first estimate of a slice, kept here as history, is about 5,000 scan flops (``SDFHx1_ASAP7_75t_R`` is
+1.35 x 0.27 um, 0.36 um2) and 21,000 other cells at 0.09 um2, plus 15% for the clock tree and repair. Utilization here
+counts the SRAMs with the cells over the whole core.
 
 .. list-table::
    :header-rows: 1
@@ -671,25 +721,51 @@ cells over the whole core.
      - 5,929 / 0.56
      - 10,587
 
-We take a core of 98 x 108 um (10,584 um2). The height is 400 rows of 0.27 um and suits the power grid below, and
-the width is rounded to the 0.054 um site. The first synthesis will replace these figures, and the outline joins the
-limits at RTL freeze.
+The plan took a core of 98 x 108 um (10,584 um2), 400 rows of 0.27 um with the width rounded to the 0.054 um site.
+The first synthesis replaced these figures, and the slice's die area joined its limits at RTL freeze (at most
+12,950 um2, ``signoff/rfc_slice.limits.toml``).
 
 The first synthesis gave 32,400 cells with 7,442 flops, well over the estimate: the read tracker's 128 slots and the
 16-entry write queue alone hold about 2,900 flops. With scan flops the cells take 5,209 um2 and the SRAMs 1,685 um2,
-so 56% needs a core of 12,310 um2. The flow sets a core of 106.272 x 116.1 um (55.9% before placement) inside a die
-of 108.972 x 118.8 um, 22 periods of the 5.4 um power straps. The block grows with it to 292.2 x 247.3 um (1.18:1)
-with a 70 um spine and a 5.4 um channel. The run records in ``runs/`` give the figures.
+so 56% needs a core of 12,310 um2. ``flow/slice/floorplan.tcl`` sizes the core from the synthesized netlist at 56%,
+with a height of an odd number of 2.7 um half pitches and a 1.35 um margin, so that the die is 22 periods of the
+5.4 um power straps high (see Strap pattern). ``flow/top/floorplan.tcl`` then builds the block around four slices.
+The outlines as built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - Slice (``slice-route-03``, ``c113667``)
+     - Block (``top-route-03``, ``93950e8``)
+   * - Die
+     - 108.972 x 118.8 um, 12,946 um2
+     - 292.248 x 247.32 um, 72,279 um2, 1.18:1
+   * - Core
+     - 106.272 x 116.1 um, 1.35 um margin
+     - 287.928 x 243.0 um, 2.16 um margin
+   * - Spine, channel
+     -
+     - 69.984 um, 5.4 um
+   * - Utilization
+     - 55.9% at the floorplan, 56.2% placed (``slice-place-02``), 58.4% routed (5,467 um2 of cells and 1,685 um2 of
+       SRAMs)
+     - 79.2% routed (2,940 um2 of spine cells and 52,408 um2 of slices and sensor)
+
+The routed figures are those of the sign-off reports (``report.json``).
 
 Inside the slice the two line buffers are stacked on the outer vertical edge, flush with the core boundary, and take
-84 of the 108 um. Both SRAMs have their pins along one long side, so they are placed mirrored (MY in the slice's frame)
-with the pins facing the logic. Three SRAMs in one column would need 42 + 42 + 33.6 = 117.6 um, which does not fit.
-The reorder buffer therefore stands flush with the outer horizontal edge, about a quarter of the width (24 um) in
-from the spine edge, also mirrored so that its pins face the decoder. Each SRAM has a 2 um halo. The transform and
-trial encoders lie next to the line buffers, the selector, packer and decoder nearer the spine, and the boundary
-registers in a band along the spine edge. The slice's 516 pins sit on M4 and M6 along that edge, which holds 1,969
-at half the tracks (108 um x 18.2 pins/um, from the M4 pitch of 0.048 um and the M6 pitch of 0.064 um), so they use
-about a quarter of it. The ``hold`` pin sits at the inner end of the edge, nearest the sensor.
+84.0 um of the core's 116.1 um height, centred on it. Both SRAMs have their pins along one long side, so they are
+placed mirrored (MY in the slice's frame) with the pins facing the logic. Three SRAMs in one column would need
+42 + 42 + 33.6 = 117.6 um, which does not fit. The reorder buffer therefore stands flush with the outer horizontal
+edge, about a quarter of the core width (26.6 um) in from the spine edge, also mirrored so that its pins face the
+decoder. Rows are cut 2.16 um either side of each SRAM and 1.08 um above and below it. The transform and trial
+encoders lie next to the line buffers, the selector, packer and decoder nearer the spine, and the boundary registers
+in a band along the spine edge. The slice's 516 pins sit on M4 and M6 along that edge, which holds about 2,160 at half
+the tracks (118.8 um x 18.2 pins/um, from the M4 pitch of 0.048 um and the M6 pitch of 0.064 um), so they use about a
+quarter of it. The ``hold`` pin sits at the inner end of the edge, nearest the sensor. The pin order and the rest of
+the slice's abstract are in ``doc/partition.rst``.
 
 Block outline and spine
 -----------------------
@@ -725,9 +801,11 @@ span, and the spine's width is the largest of three needs.
      - 15.4 and 12.8 um of spine length
 
 The north pins set the width, and we take 70 um, which leaves about 10% for the spine's own M5 straps and for
-spreading pins. Without ``scan_in`` the bus pins alone need 61.2 um. The channel between the two slices of a column is
-7.2 um, which the power grid sets and which holds the 91 west-edge pins at 5.0 um. The block is then
-98 + 70 + 98 = 266 um wide and 108 + 7.2 + 108 = 223.2 um high, 1.19:1 and 0.059 mm2.
+spreading pins. The flow rounds it to 69.984 um, a whole number of sites and of M5 tracks. Without ``scan_in`` the bus
+pins alone need 61.2 um. The channel between the two slices of a column is one 5.4 um pitch of the slices' M6 straps
+(see Strap pattern), and its 91 west-edge pins sit 0.059 um apart, alternating between M4 and M6. With the first
+slice estimate and the plan's 7.2 um channel the block would have been 266 x 223.2 um. The block as built is in the
+table under Slice outline.
 
 The sensor sits at the middle of the spine, between the two pairs, with a 4 um placement halo and an M7 routing
 blockage for signals over its body. The signals that pass it run on M3, M5 and M7 beside it, where 45 um of spine
@@ -763,7 +841,7 @@ Power
 =====
 
 The slices hold their supply on M1, M2, M5 and M6, and their M6 straps are the slice's supply pins. The top routes
-signals on M1 to M7 and carries its grid on M8 and M9 over the whole block, with stacked vias through M7 down to the
+signals on M2 to M7 and carries its grid on M8 and M9 over the whole block, with stacked vias through M7 down to the
 slices' M6. The spine has its own M1, M2, M5 and M6 grid under the same M8 straps.
 
 Strap pattern
@@ -782,19 +860,28 @@ Inside the slice the M5 straps run vertically in VDD and VSS pairs every 1.35 um
 rails between straps. The pairs take about a fifth of M5, which carried 9% of the slice's signal wiring. The SRAMs'
 supply pins on M4 join the M5 straps that cross them.
 
-The top's M8 straps repeat the slices' pattern on a 5.4 um pitch, VDD at 2.7 + 5.4m um and VSS at 5.4m um above the
-bottom edge of slices 2 and 3, so each lies over a slice strap of its own net. Vertical M7 straps every 10.8 um over
-the slices join the slices' M6 straps to M8 with stacked vias. M9 runs vertically under the bumps, with VDD, VSS and
-``VDD_SENSOR`` straps in turn on a 10.8 um pitch.
+The top's M8 straps, 1.6 um wide, repeat the slices' pattern on a 5.4 um pitch, VDD at 2.7 + 5.4m um and VSS at
+5.4m um above the bottom edge of slices 2 and 3, so each lies over a slice strap of its own net. Vertical M7 straps
+over the slices, VDD and VSS each every 10.8 um, join the slices' M6 straps to M8 with stacked vias.
+
+In the spine the M5 straps run in VDD and VSS pairs every 5.4 um. Its M6 straps keep the 5.4 um pitch but lie 0.5 um
+above the M8 centres, because on the centres a VSS strap would fall on each edge of the channel, and pdngen stops on
+a channel that holds only one net. M7 straps on the slices' pattern join them to M8. A direct M6 to M8 connection
+made one via stack along the whole overlap of each pair of straps, and its M7 bars closed the spine to vertical M7
+wiring every 2.7 um. M9 runs vertically under the bumps, with VDD and VSS straps across the block, each every
+10.8 um, and ``VDD_SENSOR`` in the third position of the pattern only over the sensor (two straps). The flow's grids
+are ``flow/slice/pdn.tcl`` and ``flow/top/pdn.tcl``, and the straps above are those of the final layouts of
+``slice-route-03`` and ``top-route-03``.
 
 Supplies and IR drop
 --------------------
 
 The supplies are ``VDD``, ``VSS`` and the sensor's quiet ``VDD_SENSOR``. ``VDD`` and ``VSS`` come from flip-chip bumps
 on a 50 um pitch for each rail, 30 per rail in five rows with VDD and VSS alternating every 25 um along a row, and
-sign-off feeds them as 16 um pads on the M9 straps under each bump rather than from whole straps. ``VDD_SENSOR`` comes from its own two bumps over the sensor
-on separate M8 and M9 straps, and the core's straps leave a gap for them. The M7 blockage over the sensor applies to
-signals only, so these straps reach the sensor's M6 pins through stacked vias.
+sign-off feeds them as 16 um pads on the M9 straps under each bump rather than from whole straps. ``VDD_SENSOR`` comes
+from its own two bumps over the sensor, through its two M9 straps and three short M8 straps over the sensor's body,
+which take the VDD tracks there. The M7 blockage over the sensor applies to signals only, so these straps reach the sensor's
+M6 pins through stacked vias.
 
 The static IR limit of 2% per rail is shared between the levels, because their drops add. The mV figures are at the
 0.7 V nominal supply.
@@ -828,6 +915,46 @@ The ports are declared in the RTL, with ``scan_out`` tied to 0 there, and listed
 domains, so the top's chains are six ``core_clk`` chains, one ``reg_clk`` chain and one ``sensor_clk`` chain, and every
 chain shifts on its own domain's clock at 100 MHz. No chain ends on a synchronizer's first stage. ``scan_in`` enters on the north edge
 and ``scan_out`` leaves on the south edge.
+
+Flops are swapped for their scan twins before global placement and stitched after it, each chain a band of the placed
+flops of its clock (``flow/common/scan.tcl``). The slice's chains are stitched again once its tree is built
+(``flow/common/scan_restitch.tcl``, called by ``flow/slice/cts.tcl``). Each chain keeps its ports and its length, and
+its flops follow each other by clock net (a leaf of the tree or of a gated branch), the nets in the order that their
+flops held in the placed chains. Neighbours on one leaf share their clock, so a link between them seldom needs a
+hold buffer, and in ``slice-route-03`` the links between clock nets fell from 4,749 to 593 and the slice's hold buffers
+from 3,179 to 900 against ``slice-route-02``. The top's chains keep their placement order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Chains
+     - Flops
+     - Length
+     - Run
+   * - Slice, 8 on ``core_clk``
+     - 7,411
+     - 926 or 927
+     - ``slice-route-03``
+   * - Top, bits 0 to 31 through the four slices
+     - 29,644
+     - 926 or 927
+     - ``top-route-03``
+   * - Top, bits 32 to 37 on ``core_clk``
+     - 3,851
+     - 641 or 642
+     - ``top-route-03``
+   * - Top, bit 38 on ``reg_clk``
+     - 71
+     - 71
+     - ``top-route-03``
+   * - Top, bit 39 on ``sensor_clk``
+     - 15
+     - 15
+     - ``top-route-03``
+
+The block's 40 chains hold 33,581 flops. ``make scan-sim`` passes on both final netlists of ``top-route-03``, where it
+shifts for 1,918 cycles and compares every chain's output.
 
 Every clock gate passes the clock while ``scan_en`` is high, except the sensor's reference gate, which ``test_mode``
 closes so that the black box never sees the shift clock. Only the sensor's reference pin is behind that gate. The
