@@ -163,7 +163,8 @@ bumps: signoff/rfc_top.bumps.toml
 # Whole sign-off from a clean checkout: both levels to GDS, the slice's run before the
 # top's, which needs it, then the project's own scripts on the final netlists. It
 # takes hours, so it stays out of CI. With make -j 3 the slice's sign-off runs beside
-# the top's flow, and the own scripts beside the top's sign-off. Each part writes its
+# the top's flow, and the own scripts beside the top's sign-off. Flat timing waits for
+# the top's sign-off, because it reads that run's netlist and SPEF. Each part writes its
 # exit status and wall-clock time under build/signoff/; every part runs, and any
 # failure fails the target. SIGNOFF_FLAGS passes flags to both sign-off runs, for
 # example --release, which compares the figures with runs/signoff.csv. Sign-off
@@ -183,7 +184,7 @@ define status
 	  > $(STATUS)/$(2).log 2>&1; echo $$? > $(STATUS)/$(2).rc; cat $(STATUS)/$(2).time; tail -n 1 $(STATUS)/$(2).log
 endef
 
-.PHONY: signoff signoff-slice-status signoff-top-status signoff-own-status
+.PHONY: signoff signoff-slice-status signoff-top-status signoff-own-status signoff-flat-status
 signoff-slice-status: slice-final slice-views
 	$(call status,signoff run signoff/rfc_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS),signoff_rfc_slice)
 
@@ -192,7 +193,7 @@ signoff-top-status: top-final
 
 signoff-own-status: slice-final slice-views top-final
 	$(call status,failed=0; \
-	$(MAKE) --no-print-directory view-check flat-timing clock-report || failed=1; \
+	$(MAKE) --no-print-directory view-check clock-report || failed=1; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SCAN) || failed=1; \
 	$(MAKE) --no-print-directory reset-xcheck || failed=1; \
 	$(PYTHON) scripts/check_floorplan.py $(SLICE)/3_global.odb || failed=1; \
@@ -201,8 +202,11 @@ signoff-own-status: slice-final slice-views top-final
 	done; \
 	test $$failed -eq 0,own_checks)
 
-signoff: signoff-slice-status signoff-top-status signoff-own-status
-	@failed=0; for part in signoff_rfc_slice signoff_rfc_top own_checks; do \
+signoff-flat-status: signoff-top-status
+	$(call status,$(MAKE) --no-print-directory flat-timing,flat_timing)
+
+signoff: signoff-slice-status signoff-top-status signoff-own-status signoff-flat-status
+	@failed=0; for part in signoff_rfc_slice signoff_rfc_top own_checks flat_timing; do \
 	  rc=$$(cat $(STATUS)/$$part.rc 2>/dev/null || echo missing); \
 	  echo "$$part: exit $$rc, $$(cut -d' ' -f2-3 $(STATUS)/$$part.time 2>/dev/null)"; \
 	  test "$$rc" = 0 || failed=1; \
