@@ -145,3 +145,14 @@ the GDS of each level (``make pictures``, generated files).
      - 0
      - 2,940 (spine cells)
      - ``top-route-03.rst``
+   * - release-01
+     - both
+     - 88a1742 (flows), 1089af4 (flat timing and hand-off)
+     - clean checkout to GDS, ``signoff run --release`` at both levels (PASS), own scripts, hand-off views read back
+     - +12.1 (slice), +5.8 (top)
+     - 0
+     - +3.5 (slice), +3.8 (top)
+     - 0 (global route)
+     - 0
+     - 5,467 (slice), 2,940 (spine cells)
+     - ``release-01.rst``

@@ -17,24 +17,24 @@ record of each run that decided something.
 
 ## Status
 
-Both levels are signed off by the sign-off command, and flat timing across both levels passes. The slice's whole
-`signoff run --record` gives `SIGNOFF PASS` (28 checks) on the files of commit `c113667`, with its chains restitched
-by clock net and its views written on its routed SPEF with its derates (`runs/slice-route-03.rst`). The top, rebuilt
-on those views, gives `SIGNOFF PASS` (29 checks) in its whole `signoff run --record` on the database that commit
-`93950e8` builds (`runs/top-route-03.rst`). The figures are in `runs/signoff.csv`. Flat timing of the top with its
-four routed slices (`make flat-timing`) meets setup and hold in both modes at SS and FF, with no endpoint
-unconstrained and no net unannotated. No sign-off item is open, so `signoff/pending` is gone.
+Release 1.0 is built from commit `88a1742`. A clean checkout with an empty `build/` went to GDS at both levels,
+ECO stages included, and `signoff run --release` gives `SIGNOFF PASS` at both levels (slice 29 checks, top 30),
+with the same figures as the stage-by-stage runs before it (`runs/release-01.rst`). The own scripts pass on that
+build. Flat timing failed inside that `make signoff` because it ran before the top's sign-off had written the
+netlist and SPEF it reads; commit `1089af4` orders it after the top's sign-off, and `make flat-timing` on the same
+build passes. `make handoff` on `1089af4` built and read back all 73 views. `signoff/pending` is gone, since no
+sign-off item is open. The figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | slice-route-03, top-route-03 (`93950e8`) |
-| Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | slice-route-03, top-route-03 (`93950e8`) |
-| Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | top-route-03 (`make flat-timing`, `93950e8`) |
+| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | release-01 (`88a1742`) |
+| Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | release-01 (`88a1742`) |
+| Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | release-01 (`make flat-timing` on the build of `88a1742`) |
 | Write throughput, worst slice | 2 cycles per block | 2.000 (south channel at full rate and at one beat in two) | bench, test=workload |
 | Read throughput, worst slice | 1 cycle per block | 1.000 | bench, test=workload |
 | Read latency, uncontended, worst slice | at most 15 cycles | 10 | bench, test=latency |
 | Alarm to last block entering a transform | at most 4 cycles | 2 | bench, test=alarm |
-| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | slice-route-03, top-route-03 (`93950e8`) |
+| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | release-01 (`88a1742`) |
 | Slice cells (estimate) | about 26,000 | 32,400 at TRIAL_COUNT 3, the nearest value (35,192 at 6) | slice-size |
 | Top cells, slices excluded (estimate) | about 14,000 | 15,307 after synthesis | top-place-01 |
 | Slice utilization | 56% | 56.2% placed; 58.4% routed (34,080 cells, 900 hold buffers) | slice-place-02, slice-route-03 |
@@ -73,14 +73,20 @@ netlist, flat timing across both levels, the clock reports and the scan shift si
 four-state reset check, and the bump map for the top's IR analysis.
 
 Open:
-- `make signoff` has not been run from a clean checkout with an empty `build/`. Both levels' figures above come from
-  stage-by-stage runs on this machine. The slice's tree and route stages ran before its SDC gained the lines that
-  apply only when its views are written.
+- `make signoff` has not run end to end with the order of `1089af4`. The release run's make failed only in its
+  flat-timing part, which then passed alone on the same build.
 - The sign-off's pulse-width check reads a required width of 0 at the sensor's `ref_clk`, where the sensor's view
-  asks 8 ns, so that limit is not judged by it. The functional pulse is 9.995 ns in its reports
+  asks 8 ns, so that limit is not judged by it. OpenSTA evaluates the width table (8000 ps in `report_dcalc`) but
+  stores 0 on the width arc of a clock pin that clocks no setup or hold check (`runs/release-01.rst`). The functional pulse is 9.995 ns in its reports
   (`scripts/sensor_excerpt.py`, which also lists the alarm's setup and the temperature code's hold as reported only
   at their capturing registers).
 - The mutant survivor above.
+- The block's hand-off views drop the reset constraints, and their earliest clock to output lies up to 37 ps
+  below flat timing, because a view holds only the latest (`doc/integration.rst`).
+- The two `VDD_SENSOR` bumps of the bump map used for IR lie 12.5 um apart and about 14 um from their neighbours,
+  on a 25 um array, so the chip's bump plan needs its own IR analysis (`doc/sensor.rst`).
+- The scan ports have no pin station, and in flat timing the spine's side of their budget is over its share by up to
+  726 ps in shift, with flat slack above 5.5 ns (`doc/partition.rst`).
 - The flow scripts of the two levels repeat some report and repair blocks (found by the repository's duplicate
   check); they are left as plain command sequences.
 
@@ -96,8 +102,8 @@ The test command, run by CI, is:
 
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
-four-state reset check, and the top's synthesis with its early sign-off. It took 11 minutes on a clean clone with
-an empty HOME on an idle machine (commit `8a501ad`), and 16 while the top's sign-off ran (commit `93950e8`).
+four-state reset check, and the top's synthesis with its early sign-off. It took 13 minutes on a clean clone with
+an empty HOME (commit `1089af4`), 11 on an idle machine (commit `8a501ad`) and 16 while the top's sign-off ran (commit `93950e8`).
 
 Other targets:
 
@@ -119,5 +125,6 @@ Other targets:
 | `make signoff` | both levels to GDS, sign-off of the slice and then the top, and the project's own scripts (view check, flat timing, clock report, scan shift simulation, reset check, floorplan check, cell mix) |
 | `make reset-xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make pictures` | the layout pictures in `runs/` |
+| `make handoff` | after `make signoff`, the hand-off views of both levels with a manifest, each read back, in `build/handoff/` (`make handoff $(make -s handoff-keep)` keeps the databases as they are); see `doc/integration.rst` |
 
 `build/` holds every generated file and is never committed.
