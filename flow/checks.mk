@@ -16,7 +16,7 @@ SCAN_SIM_SLICE = $(SCAN_SIM) --top rfc_slice --netlist $(SCAN_SLICE_NETLIST) $(S
 SCAN_SIM_TOP = $(SCAN_SIM) --top rfc_top --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_SLICE_NETLIST) \
   $(SCAN_MODELS) --work $(CHECKS)/scan_rfc_top
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-ci reset-xcheck
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-ci reset-xcheck transform-unit
 
 # Both levels run side by side, each logged, and either one failing fails the target
 scan-sim:
@@ -44,6 +44,11 @@ scan-sim-ci: $(CHECKS)/rfc_slice_3_global.v
 
 reset-xcheck:
 	@tests/reset_xcheck/run.sh rtl $(CHECKS)/reset_xcheck
+
+# Unit bench of the forward transform, with its valid pipeline through every reset, on
+# rtl/ and on a copy without the reset of its last valid register, which it must fail
+transform-unit:
+	@tests/transform_unit/run.sh $(CHECKS)/transform_unit
 
 # The routed slice's timing views against its netlist and SPEF, SS and FF side by side
 # with a thread each. VIEW_CHECK_LIB names the views, @CORNER@ standing for ss or ff.

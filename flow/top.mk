@@ -46,8 +46,8 @@ top-place: $(TOP)/3_place.odb
 # CI test: the model's tests, the sign-off groups that need only sources on both
 # levels (the bench's mutants too), the slice through global placement with its early
 # sign-off, floorplan check and scan shift simulation, the four-state reset
-# simulation, the top's synthesis with its early sign-off, and the
-# sensor views. The two bench runs go in the background beside the flow, each with
+# simulation, the forward transform's unit bench, the top's synthesis with its early
+# sign-off, and the sensor views. The two bench runs go in the background beside the flow, each with
 # its own cores and output folder, and are read back at the end. Every step runs,
 # and the last line counts them.
 CI_OUT := $(BUILD)/signoff/ci
@@ -75,6 +75,7 @@ test:
 	step "slice floorplan check" $(PYTHON) scripts/check_floorplan.py $(SLICE)/3_global.odb; \
 	step "slice scan shift simulation" $(MAKE) --no-print-directory scan-sim-ci; \
 	step "four-state reset simulation" $(MAKE) --no-print-directory reset-xcheck; \
+	step "forward transform unit bench" $(MAKE) --no-print-directory transform-unit; \
 	step "top synthesis" $(MAKE) --no-print-directory top-synth; \
 	step "top early sign-off" signoff run signoff/rfc_top.toml -j 4 --early $(TOP)/synth.v --out $(CI_OUT)/rfc_top_early; \
 	wait; \

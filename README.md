@@ -59,13 +59,16 @@ or a failing test, recorded in `runs/`. CI runs the coverage check on both level
 (`tb/rfc_top_tb.sv`) turns assertions off until the core reset has reached the slices: the sign-off's gate-level
 runs of the top start from random state, and the slices' RTL assertions fired before any reset (`top-route-02`).
 
-The mutant check of the sign-off command passes at both levels. One survivor stays listed: the reset of
+The mutant check of the sign-off command passes at both levels. One survivor stays in its count: the reset of
 `forward_transform`'s valid pipeline (`coefficient_valid` in slice 2). Without it the bit loads `column_valid`,
 which the reset has already cleared, so it differs only in the cycle after a reset edge. It then opens the trials'
-payload gates for one extra cycle, and they reload registers that are rewritten before use, so no port shows it. A
-bench check that watched the transform's valid pipeline and the payload gates after each core reset caught it in a
-repeated mutant run, but the sign-off's design check (`bench/inside`) rejects a bench that reaches inside the
-design, so the check was not kept.
+payload gates for one extra cycle, and they reload registers that are rewritten before use, so no port shows it.
+The sign-off's design check (`bench/inside`) rejects a bench that reaches inside the design, so its mutant run can't
+see it. The project's own unit bench of the transform (`make transform-unit`, part of `make test`) drives blocks
+and resets at random on the transform's own ports, checks the block assembly, the coefficients against the
+specification's Hadamard transform, the valid pipeline in every cycle after a reset edge and the coefficient clock
+gate, and is run again on a copy of the RTL without that reset, where it must fail and does (13 errors, first at a
+reset that met a column valid).
 
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
 bench with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, the slice's views checked against its
@@ -80,7 +83,8 @@ Open:
   stores 0 on the width arc of a clock pin that clocks no setup or hold check (`runs/release-01.rst`). The functional pulse is 9.995 ns in its reports
   (`scripts/sensor_excerpt.py`, which also lists the alarm's setup and the temperature code's hold as reported only
   at their capturing registers).
-- The mutant survivor above.
+- The mutant survivor above stays a survivor in the sign-off's count; the unit bench that catches it runs outside
+  the sign-off.
 - The block's hand-off views drop the reset constraints, and their earliest clock to output lies up to 37 ps
   below flat timing, because a view holds only the latest (`doc/integration.rst`).
 - The two `VDD_SENSOR` bumps of the bump map used for IR lie 12.5 um apart and about 14 um from their neighbours,
@@ -102,7 +106,7 @@ The test command, run by CI, is:
 
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
-four-state reset check, and the top's synthesis with its early sign-off. It took 13 minutes on a clean clone with
+four-state reset check, the forward transform's unit bench, and the top's synthesis with its early sign-off. It took 13 minutes on a clean clone with
 an empty HOME (commit `1089af4`), 11 on an idle machine (commit `8a501ad`) and 16 while the top's sign-off ran (commit `93950e8`).
 
 Other targets:
@@ -124,6 +128,7 @@ Other targets:
 | `make clock-report` | insertion delay, skew and slew of each clock of a routed level |
 | `make signoff` | both levels to GDS, sign-off of the slice and then the top, and the project's own scripts (view check, flat timing, clock report, scan shift simulation, reset check, floorplan check, cell mix) |
 | `make reset-xcheck` | four-state reset simulation of the RTL in Icarus |
+| `make transform-unit` | unit bench of the forward transform in Icarus, on `rtl/` and on a copy without the reset of `coefficient_valid`, which it must fail |
 | `make pictures` | the layout pictures in `runs/` |
 | `make handoff` | after `make signoff`, the hand-off views of both levels with a manifest, each read back, in `build/handoff/` (`make handoff $(make -s handoff-keep)` keeps the databases as they are); see `doc/integration.rst` |
 
