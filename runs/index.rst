@@ -156,3 +156,14 @@ the GDS of each level (``make pictures``, generated files).
      - 0
      - 5,467 (slice), 2,940 (spine cells)
      - ``release-01.rst``
+   * - transform-unit-01
+     - forward_transform (unit)
+     - 0d55807
+     - unit bench in Icarus, on rtl/ (PASS) and without the reset of coefficient_valid (fails, 13 errors)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``transform-unit-01.rst``

@@ -67,8 +67,8 @@ The sign-off's design check (`bench/inside`) rejects a bench that reaches inside
 see it. The project's own unit bench of the transform (`make transform-unit`, part of `make test`) drives blocks
 and resets at random on the transform's own ports, checks the block assembly, the coefficients against the
 specification's Hadamard transform, the valid pipeline in every cycle after a reset edge and the coefficient clock
-gate, and is run again on a copy of the RTL without that reset, where it must fail and does (13 errors, first at a
-reset that met a column valid).
+gate, and is run again on a copy of the RTL without that reset, where it must fail and does (13 errors, all on
+`coefficient_valid` after an edge in reset; `runs/transform-unit-01.rst`).
 
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
 bench with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, the slice's views checked against its
