@@ -6,8 +6,8 @@ The thermal and droop sensor (``thermal_droop_sensor``, instance ``u_sensor``) i
 only as a datasheet. It watches the supply for droop and launches ``alarm`` from ``core_clk``, which stops new work
 in every slice, and it measures temperature as a 10-bit code, ``temp_code``, which changes on its 50 MHz reference
 clock ``ref_clk`` and crosses to ``core_clk`` for the ``TEMPERATURE`` register. It runs from its own quiet supply,
-``VDD_SENSOR``, and shares the block's ``VSS``. We write all of its views ourselves, so every figure in them is
-either a datasheet figure typed in or a choice of ours. The block's side of the sensor (the alarm path, the
+``VDD_SENSOR``, and shares the block's ``VSS``. The project writes all of its views, so every figure in them is
+either a datasheet figure typed in or the project's own choice. The block's side of the sensor (the alarm path, the
 crossing and the reference clock gate) is described in ``specification.rst``.
 
 Views
@@ -165,7 +165,7 @@ reaches ``ref_clk``, and the temperature code is not timed.
 The excerpt shows 62 items and leaves 10 unshown, so the script exits 1. They are of four kinds:
 
 - The sign-off's pulse-width check reads a required width of 0 at ``ref_clk``, where the Liberty asks 8 ns. The
-  reports give the pulse as 9.995 ns (high at SS, low at FF), which meets the limit by our reading, but the
+  reports give the pulse as 9.995 ns (high at SS, low at FF), which meets the limit as read from the reports, but the
   sign-off did not judge it.
 - No report names a slew limit at ``ref_clk``. The Liberty sets none on the pin, so the library default of 320 ps
   applies.

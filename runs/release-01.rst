@@ -1,8 +1,8 @@
 Release 01: clean rebuild, release sign-off and hand-off
 =======================================================
 
-We cloned commit ``88a1742`` into an empty folder with an empty ``build/`` and ran
-``make -j 3 -k signoff handoff SIGNOFF_FLAGS=--release``. Both levels went to GDS with every ECO stage, and the
+Commit ``88a1742`` was cloned into an empty folder with an empty ``build/``, and
+``make -j 3 -k signoff handoff SIGNOFF_FLAGS=--release`` ran there. Both levels went to GDS with every ECO stage, and the
 sign-off command ran at each level with ``--release``, which compares the figures with ``runs/signoff.csv``. The
 make took 3 h 22 min and peaked at 19.6 GB (the top's timing ECO).
 
@@ -17,8 +17,8 @@ Sign-off
 Both runs give exactly the figures of the stage-by-stage runs in ``slice-route-03`` and ``top-route-03``: slice
 setup +12.1 ps and hold +3.5 ps, top setup +5.8 ps and hold +3.8 ps, IR drop slice 0.241%, top VDD 1.43%, VSS 1.59%
 and VDD_SENSOR 0.83%, power 31.2 and 138.4 mW, DRC 0 beyond the stock markers. The record item passed 19 of 19
-figures at the top. The rebuild is exact because every stage pins its thread count. Afterwards we ran
-``signoff run ... --record`` at each level on the same databases, in folders of their own (slice 38 min, top 40
+figures at the top. The rebuild is exact because every stage pins its thread count. Afterwards
+``signoff run ... --record`` ran at each level on the same databases, in folders of their own (slice 38 min, top 40
 min). Both passed, and ``runs/signoff.csv`` came out unchanged.
 
 Own scripts
@@ -32,8 +32,8 @@ reads the netlist and SPEF that the top's sign-off writes, and that run had not 
    make[1]: *** No rule to make target 'build/signoff/rfc_top/layout/final.v', needed by 'flat-timing'.
    Missing build/signoff/rfc_top/parasitics/SS.spef: run make signoff first
 
-Commit ``1089af4`` moves flat timing to a part of its own that waits for the top's sign-off. On the same build we
-then ran ``make flat-timing`` alone, and it passed. The whole ``make signoff`` target has not yet run end to end with
+Commit ``1089af4`` moves flat timing to a part of its own that waits for the top's sign-off. On the same build,
+``make flat-timing`` then ran alone and passed. The whole ``make signoff`` target has not yet run end to end with
 that order. Every other script passed in the make.
 
 .. list-table::

@@ -2,7 +2,7 @@ Top congestion 01: global route of the placed top
 =================================================
 
 The top's placement (``top-place-01``) reported a third of its tiles over capacity, and the spine carries the
-thousand signals that pass the sensor, so we ran the global router on the placed top before building its clock
+thousand signals that pass the sensor, so the global router ran on the placed top before building its clock
 tree (``make top-congestion``, 4 threads, 157 s). This run is from the scripts of the commit that adds
 ``flow/top/congestion.tcl``, on a rebuilt slice whose line buffers stand one M4 track apart: slice placed WNS
 +4.3 ps at 56%, top placed WNS +35.1 ps and hold +13.8 ps with ideal clocks.
