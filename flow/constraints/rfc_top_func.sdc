@@ -25,6 +25,12 @@ set sensor_gate [get_cells -filter "ref_name =~ ICG*" *sensor_clock_gate*]
 create_generated_clock -name sensor_ref_clk -source [get_ports sensor_clk] -divide_by 1 \
   [get_pins -of_objects $sensor_gate -filter "direction == output"]
 
+# The sensor's Liberty asks 8 ns of high and of low pulse at ref_clk. OpenSTA keeps a
+# width arc's value only at a clock pin that clocks a setup or hold check, which ref_clk
+# does not, and then checks the pin against 0 ps; the limit is therefore stated here.
+set_min_pulse_width -high 8000 [get_pins u_sensor/ref_clk]
+set_min_pulse_width -low 8000 [get_pins u_sensor/ref_clk]
+
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
