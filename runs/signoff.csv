@@ -23,7 +23,7 @@ rfc_top,cell_area_um2,2939.84
 rfc_top,core_area_um2,69966.5
 rfc_top,die_area_um2,72278.8
 rfc_top,excepted_endpoints,3076
-rfc_top,exceptions,11
+rfc_top,exceptions,13
 rfc_top,hold_slack_ns,0.00383
 rfc_top,max_delays_ns,3.9375
 rfc_top,period_ns,0.9375
