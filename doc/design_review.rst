@@ -89,9 +89,9 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
      - A clock gate closed by ``test_mode`` in front of the reference pin (see S3).
      - signoff timing in ``shift`` (pulse width and the sensor's pins), scan
      - passes: scan run on ``918292b``; in the routed top's sign-off reports of ``shift`` no clock reaches
-       ``ref_clk`` (``top-route-03``, ``scripts/sensor_excerpt.py``). The sign-off's pulse-width check reads a
-       required width of 0 at ``ref_clk``, where the view asks 8 ns, so the 8 ns is not judged by it. The functional
-       pulse is 9.995 ns in its reports.
+       ``ref_clk`` (``top-route-03``, ``scripts/sensor_excerpt.py``). In ``func`` the top's SDC states the view's
+       8 ns minimum pulse at ``ref_clk``, which OpenSTA otherwise took as 0, and the sign-off's pulse-width report
+       of release-02 gives 9.995 ns against 8 ns, slack +1.995 ns (``runs/release-02-sensor.txt``).
    * - R10
      - With a station near each slice, ``hold`` reaches the slice at edge 3 and a read issued then enters the
        transform at edge 4, so one more register breaks the bound.

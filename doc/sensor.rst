@@ -135,15 +135,16 @@ How it was checked
 ==================
 
 ``scripts/sensor_excerpt.py`` collects the checks at every sensor pin from the reports of the sign-off of
-top-route-03 (commit ``93950e8``) in ``func`` and ``shift`` at SS and FF, and writes
-``runs/top-route-03-sensor.txt``. "Not shown" marks an item that no report gives for the pin itself.
+release-02 (``signoff run --record`` on commit ``1393301``) in ``func`` and ``shift`` at SS and FF, and writes
+``runs/release-02-sensor.txt`` (the earlier ``runs/top-route-03-sensor.txt`` came from commit ``93950e8``, before
+the SDC stated the pulse width). "Not shown" marks an item that no report gives for the pin itself.
 
 =====================================  ==============  ==============  ==============  ==============
 Item                                   func SS         func FF         shift SS        shift FF
 =====================================  ==============  ==============  ==============  ==============
 Reference gate                         open            open            closed          closed
 ``ref_clk`` period                     met, slack 0    met, slack 0    no clock        no clock
-``ref_clk`` pulse width                not shown       not shown       no clock        no clock
+``ref_clk`` pulse width                met, +1.995 ns  met, +1.995 ns  no clock        no clock
 ``ref_clk`` slew, rise / fall          35.2 / 26.0 ps  15.0 / 12.8 ps  35.2 / 26.0 ps  15.0 / 12.8 ps
 ``alarm`` setup into ``alarm_q``       not shown       not shown       not shown       not shown
 ``alarm`` hold into ``alarm_q``        +158 ps         not shown       +158 ps         not shown
@@ -162,11 +163,15 @@ output as ``sensor_ref_clk``, meets the sensor's minimum period exactly. The chi
 never run faster than the minimum period, jitter included. In ``shift``, ``test_mode`` = 1 closes the gate, no clock
 reaches ``ref_clk``, and the temperature code is not timed.
 
-The excerpt shows 62 items and leaves 10 unshown, so the script exits 1. They are of four kinds:
+The excerpt shows 64 items and leaves 8 unshown, so the script exits 1. They are of three kinds, listed below.
 
-- The sign-off's pulse-width check reads a required width of 0 at ``ref_clk``, where the Liberty asks 8 ns. The
-  reports give the pulse as 9.995 ns (high at SS, low at FF), which meets the limit as read from the reports, but the
-  sign-off did not judge it.
+The pulse width at ``ref_clk`` is stated in the top's functional SDC (``set_min_pulse_width`` of 8 ns, high and
+low), because OpenSTA took the Liberty's width arc at that pin as 0 ps: it stores 0 on the width arc of a clock pin
+that clocks no setup or hold check (``report_dcalc`` evaluates the same arc as 8000 ps). With the SDC, the
+sign-off's ``min_pulse_width.rpt`` requires 8.000 ns and gives 9.995 ns, slack +1.995 ns, high at SS and low at FF.
+The sign-off's own width records for the pin, which read the arc and not the SDC, still show a slack of 9.995 ns,
+that is, a requirement of 0. Which of the two its ``slack`` item judges was not examined.
+
 - No report names a slew limit at ``ref_clk``. The Liberty sets none on the pin, so the library default of 320 ps
   applies.
 - The alarm's setup appears only as the worst setup of ``alarm_q``, which starts at ``core_rst_spine_q`` (+0.648 ns
