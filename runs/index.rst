@@ -156,6 +156,17 @@ the GDS of each level (``make pictures``, generated files).
      - 0
      - 5,467 (slice), 2,940 (spine cells)
      - ``release-01.rst``
+   * - release-02
+     - both
+     - ee23497 (clean make signoff), 1393301 and d16eda8 (top rebuilt with the sensor's pulse width, release sign-off)
+     - clean checkout to GDS and ``make signoff`` end to end (all parts pass); ``signoff run --release`` at both levels (PASS); hand-off read back
+     - +12.1 (slice), +5.8 (top)
+     - 0
+     - +3.5 (slice), +3.8 (top)
+     - 0 (global route)
+     - 0
+     - 5,467 (slice), 2,940 (spine cells)
+     - ``release-02.rst``
    * - transform-unit-01
      - forward_transform (unit)
      - 0d55807

@@ -17,24 +17,26 @@ record of each run that decided something.
 
 ## Status
 
-Release 1.0 is built from commit `88a1742`. A clean checkout with an empty `build/` went to GDS at both levels,
-ECO stages included, and `signoff run --release` gives `SIGNOFF PASS` at both levels (slice 29 checks, top 30),
-with the same figures as the stage-by-stage runs before it (`runs/release-01.rst`). The own scripts pass on that
-build. Flat timing failed inside that `make signoff` because it ran before the top's sign-off had written the
-netlist and SPEF it reads; commit `1089af4` orders it after the top's sign-off, and `make flat-timing` on the same
-build passes. `make handoff` on `1089af4` built and read back all 73 views. `signoff/pending` is gone, since no
-sign-off item is open. The figures are in `runs/signoff.csv`.
+Release 1.1 is commit `d16eda8`, with the flows of `1393301`. `make signoff` ran end to end from a clean checkout
+of `ee23497` with an empty `build/` in 1 h 45 min: both levels to GDS with every ECO stage, `signoff run --release`
+with `SIGNOFF PASS` at both levels (slice 29 checks, top 30), and every own script, flat timing included
+(`runs/release-02.rst`). Commit `1393301` then states the sensor's 8 ns pulse width at `ref_clk` in the top's SDC,
+which OpenSTA had taken as 0. On that commit make rebuilt the top from placement (its final netlist and DEF byte for
+byte as before), the sign-off ran again with `--record` and then with `--release`, and both levels give
+`SIGNOFF PASS` on `d16eda8` with the same figures; the own scripts and flat timing pass on that build. `make handoff`
+built the hand-off views from it and read each back. `signoff/pending` is absent, since no sign-off item is open.
+The figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | release-01 (`88a1742`) |
-| Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | release-01 (`88a1742`) |
-| Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | release-01 (`make flat-timing` on the build of `88a1742`) |
+| Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | release-02 (`d16eda8`) |
+| Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | release-02 (`d16eda8`) |
+| Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | release-02 (`make signoff` on `ee23497` and on `1393301`) |
 | Write throughput, worst slice | 2 cycles per block | 2.000 (south channel at full rate and at one beat in two) | bench, test=workload |
 | Read throughput, worst slice | 1 cycle per block | 1.000 | bench, test=workload |
 | Read latency, uncontended, worst slice | at most 15 cycles | 10 | bench, test=latency |
 | Alarm to last block entering a transform | at most 4 cycles | 2 | bench, test=alarm |
-| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | release-01 (`88a1742`) |
+| Static IR drop | 2% per rail (0.3% slice, 1.7% top) | slice 0.241%; top VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | release-02 (`d16eda8`) |
 | Slice cells (estimate) | about 26,000 | 32,400 at TRIAL_COUNT 3, the nearest value (35,192 at 6) | slice-size |
 | Top cells, slices excluded (estimate) | about 14,000 | 15,307 after synthesis | top-place-01 |
 | Slice utilization | 56% | 56.2% placed; 58.4% routed (34,080 cells, 900 hold buffers) | slice-place-02, slice-route-03 |
@@ -73,16 +75,13 @@ gate, and is run again on a copy of the RTL without that reset, where it must fa
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
 bench with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, the slice's views checked against its
 netlist, flat timing across both levels, the clock reports and the scan shift simulations of both routed levels, the
-four-state reset check, and the bump map for the top's IR analysis.
+four-state reset check, the bump map for the top's IR analysis, and one `make signoff` end to end from a clean
+checkout.
 
 Open:
-- `make signoff` has not run end to end with the order of `1089af4`. The release run's make failed only in its
-  flat-timing part, which then passed alone on the same build.
-- The sign-off's pulse-width check reads a required width of 0 at the sensor's `ref_clk`, where the sensor's view
-  asks 8 ns, so that limit is not judged by it. OpenSTA evaluates the width table (8000 ps in `report_dcalc`) but
-  stores 0 on the width arc of a clock pin that clocks no setup or hold check (`runs/release-01.rst`). The functional pulse is 9.995 ns in its reports
-  (`scripts/sensor_excerpt.py`, which also lists the alarm's setup and the temperature code's hold as reported only
-  at their capturing registers).
+- The sensor's 8 ns pulse width at `ref_clk` is now in the top's SDC, and the sign-off's `min_pulse_width.rpt`
+  gives 9.995 ns against it (slack +1.995 ns at SS and FF). The sign-off's own width records for the pin still take
+  the Liberty arc's stored 0, and which of the two its `slack` item judges was not examined (`doc/sensor.rst`).
 - The mutant survivor above stays a survivor in the sign-off's count; the unit bench that catches it runs outside
   the sign-off.
 - The block's hand-off views drop the reset constraints, and their earliest clock to output lies up to 37 ps
@@ -106,8 +105,10 @@ The test command, run by CI, is:
 
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
-four-state reset check, the forward transform's unit bench, and the top's synthesis with its early sign-off. It took 13 minutes on a clean clone with
-an empty HOME (commit `1089af4`), 11 on an idle machine (commit `8a501ad`) and 16 while the top's sign-off ran (commit `93950e8`).
+four-state reset check, the forward transform's unit bench, and the top's synthesis with its early sign-off. It took
+7.5 minutes on a clean clone with an empty HOME beside the slice's routing (commit `a3179f4`, 12 steps passed), 13
+on commit `1089af4`, 11 on an idle machine (commit `8a501ad`) and 16 while the top's sign-off ran (commit
+`93950e8`).
 
 Other targets:
 
