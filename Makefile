@@ -71,7 +71,7 @@ synth: $(BUILD)/$(LEVEL)/synth.v
 # Slice physical stages, each from the checkpoint before it
 SLICE := $(BUILD)/rfc_slice
 SLICE_SDC := flow/constraints/rfc_slice_func.sdc
-OPENROAD_SCRIPTS := flow/common/platform.tcl flow/common/open.tcl flow/common/supply_check.tcl
+OPENROAD_SCRIPTS := flow/common/platform.tcl flow/common/open.tcl flow/common/supply_check.tcl flow/common/reports.tcl
 RUN_SLICE := env MACRO_LEFS="$(rfc_slice_MACRO_LEFS)" MACRO_LIBS="$(rfc_slice_MACRO_LIBS)" $(RUN_OPENROAD)
 
 $(SLICE)/1_floorplan.stamp: $(SLICE)/synth.v flow/slice/floorplan.tcl $(OPENROAD_SCRIPTS) $(rfc_slice_MACRO_LEFS) FORCE

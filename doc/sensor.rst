@@ -159,18 +159,11 @@ The crossing rows are the request, the acknowledge and the held code of the four
 views have no pin on these paths.
 
 In ``func``, ``test_mode`` = 0 opens ``u_sensor_clock_gate``, and the reference clock, restarted on the gate's
-output as ``sensor_ref_clk``, meets the sensor's minimum period exactly. The chip's ``sensor_clk`` must therefore
-never run faster than the minimum period, jitter included. In ``shift``, ``test_mode`` = 1 closes the gate, no clock
-reaches ``ref_clk``, and the temperature code is not timed.
+output as ``sensor_ref_clk``, meets the sensor's minimum period exactly and its pulse width with 1.995 ns to spare
+(both below). In ``shift``, ``test_mode`` = 1 closes the gate, no clock reaches ``ref_clk``, and the temperature
+code is not timed.
 
 The excerpt shows 64 items and leaves 8 unshown, so the script exits 1. They are of three kinds, listed below.
-
-The pulse width at ``ref_clk`` is stated in the top's functional SDC (``set_min_pulse_width`` of 8 ns, high and
-low), because OpenSTA took the Liberty's width arc at that pin as 0 ps: it stores 0 on the width arc of a clock pin
-that clocks no setup or hold check (``report_dcalc`` evaluates the same arc as 8000 ps). With the SDC, the
-sign-off's ``min_pulse_width.rpt`` requires 8.000 ns and gives 9.995 ns, slack +1.995 ns, high at SS and low at FF.
-The sign-off's own width records for the pin, which read the arc and not the SDC, still show a slack of 9.995 ns,
-that is, a requirement of 0. Which of the two its ``slack`` item judges was not examined.
 
 - No report names a slew limit at ``ref_clk``. The Liberty sets none on the pin, so the library default of 320 ps
   applies.
@@ -184,6 +177,72 @@ The excerpt leaves out TT, which the sign-off also timed. The bench of the same 
 test. Its alarm run measures 2 cycles from the alarm to the last new work against the specification's 4, its
 ``reset_sensor`` run checks that ``TEMPERATURE`` keeps the last real code, and its scan run checks that ``ref_clk``
 stays still.
+
+Reference clock period
+======================
+
+The sign-off's ``min_period`` item reads a slack of exactly 0 at ``ref_clk`` at every corner of ``func``. From the
+top's ``report.json`` of release-02 (the ``--release`` run, and the ``--record`` run alike) and the same run's
+``min_period.rpt`` at SS:
+
+.. code-block:: text
+
+   "name": "min_period/func/SS", "status": "pass", "text": "0 ns (at least 0), u_sensor/ref_clk"
+   "name": "min_period/func/TT", "status": "pass", "text": "0 ns (at least 0), u_sensor/ref_clk"
+   "name": "min_period/func/FF", "status": "pass", "text": "0 ns (at least 0), u_sensor/ref_clk"
+
+   min_period.rpt                                        Min
+   Pin                                       Period      Period       Slack
+   ------------------------------------------------------------------------
+   u_sensor/ref_clk                       20.000000   20.000000    0.000000 (MET)
+
+The check sets two numbers against each other and nothing else. The period is that of ``sensor_ref_clk``, which
+divides ``sensor_clk`` by 1 and so takes the ideal 20.0 ns of its ``create_clock`` in ``rfc_top_func.sdc``. The
+minimum is the Liberty's ``min_period`` of 20.0 ns. The two are equal, so the slack is 0. The 28 ps of setup
+uncertainty that the SDC gives ``sensor_ref_clk`` does not enter the check (the report's period is 20.000000 ns),
+and nothing in it allows for the source's tolerance or jitter.
+
+The figure therefore leaves nothing for the reference's own tolerance. The chip's clock source must never deliver
+a period shorter than 20.0 ns at the block's ``sensor_clk`` pin, jitter included. A source with a positive
+frequency tolerance has to be specified at or below 50 MHz by at least that tolerance and its jitter. A nominal
+50 MHz at +100 ppm, for example, already gives periods of 19.998 ns.
+
+Reference clock pulse width
+===========================
+
+The sensor's Liberty asks 8 ns of high and of low pulse at ``ref_clk``. OpenSTA stores 0 on the width arc of a clock
+pin that clocks no setup or hold check, as ``ref_clk`` is (``report_dcalc`` evaluates the same arc as 8000 ps), so
+the top's functional SDC states the 8 ns with ``set_min_pulse_width``, high and low. The sign-off's
+``min_pulse_width.rpt`` applies it, and in release-02 gives 9.995 ns against 8 ns, slack +1.995 ns, high at SS and
+low at FF.
+
+The sign-off's ``slack`` item does not read that report. It judges width records that its own STA script (``sta.tcl``
+in each ``timing/MODE/CORNER`` folder of the sign-off) writes to ``sta.tsv``, early and late for each opening edge of
+a clock pin's width arc, with the arc's stored value as the requirement. ``signoff help checks`` says as much: the
+item's pulse-width check is its own, because OpenSTA's report is empty for a clock that an exception starts from. At
+``ref_clk`` the stored value is 0, and the SDC's limit does not reach the records. The top's ``--release`` run of
+release-02 at SS gives (the ``--record`` run has the same lines):
+
+.. code-block:: text
+
+   report.json    "name": "pulse_width/func/SS", "status": "pass",
+                  "text": "0.39891 ns (at least 0), g_station[3].u_north_rsp.out_data[125]$_DFF_P_/CLK"
+   sta.tsv        sdc    set_min_pulse_width  8.000000  pins:u_sensor/ref_clk
+                  width  0.398906   g_station[3].u_north_rsp.out_data[125]$_DFF_P_/CLK   (smallest of 31,500)
+                  width  9.995479   u_sensor/ref_clk
+                  width  9.995476   u_sensor/ref_clk
+                  width  10.004520  u_sensor/ref_clk
+                  width  10.004524  u_sensor/ref_clk
+   min_pulse_width.rpt
+                  u_sensor/ref_clk (high)   8.000000   9.995477   1.995477 (MET)
+
+The records at ``ref_clk`` match the report's actual pulse (9.995477 ns high), so their requirement is 0. The item's
+figure is the smallest record, a spine flop at +0.399 ns. Had it read ``min_pulse_width.rpt``, whose one row is
+``ref_clk`` at +1.995 ns, it would name ``ref_clk``. At TT and FF it likewise reads the smallest records (0.41592 and
+0.42166 ns). The item therefore judges ``ref_clk`` against 0 and would pass a pulse of any width there. This is how
+the sign-off command works. ``min_pulse_width.rpt``, which lists a pin below its 8 ns as violated, and
+``runs/release-02-sensor.txt``, which marks a pulse that is not met "NOT SHOWN", stand in for it. Both read a positive
+slack in release-02 and no sign-off item fails, so ``signoff/pending`` holds no row for it.
 
 What no view models
 ===================

@@ -1,5 +1,6 @@
 # Open a checkpoint with the timing views of each corner (set checkpoint and corners first)
 source flow/common/platform.tcl
+source flow/common/reports.tcl
 set_thread_count 4
 
 define_corners {*}$corners

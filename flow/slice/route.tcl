@@ -43,16 +43,7 @@ check_placement
 source flow/common/supply_check.tcl
 estimate_parasitics -global_routing
 
-set report $build/5_global_timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 10 >> $report
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 10 >> $report
-}
-report_checks -path_delay max -fields {fanout capacitance slew} >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_stage_timing $build/5_global_timing.rpt $corners -electrical
 
 # Detailed route. The kit has no antenna rules, so no antenna repair follows.
 detailed_route -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \

@@ -216,11 +216,7 @@ proc tree_report {report} {
 set report $build/4_cts_tree.rpt
 file delete $report
 tree_report $report
-foreach corner $corners {
-  report_clock_latency -scenes $corner >> $report
-  report_clock_skew -setup -scenes $corner >> $report
-  report_clock_skew -hold -scenes $corner >> $report
-}
+report_clock_corners $report $corners
 report_worst_slack -max
 report_worst_slack -min
 
@@ -237,17 +233,7 @@ estimate_parasitics -placement
 
 # Reports
 set report $build/4_cts_timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 10 >> $report
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 10 >> $report
-}
-report_checks -path_delay max -fields {fanout capacitance slew} >> $report
-report_checks -path_delay min -fields {fanout capacitance slew} >> $report
-report_clock_skew -setup -scenes ss >> $report
-report_clock_skew -hold -scenes ff >> $report
+report_stage_timing $report $corners -hold_path -skew
 tree_report $report
 report_design_area
 write_db $build/4_cts.odb

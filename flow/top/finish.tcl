@@ -47,20 +47,5 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/rfc_top_func.sdc
 
 # Reports
-set report $build/6_final_timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -format slack_only
-  report_checks -path_delay min -scenes $corner -format slack_only
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 10 >> $report
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 10 >> $report
-  report_clock_latency -scenes $corner >> $report
-  report_clock_skew -setup -scenes $corner >> $report
-  report_clock_skew -hold -scenes $corner >> $report
-}
-report_checks -path_delay max -fields {fanout capacitance slew} >> $report
-report_checks -path_delay min -fields {fanout capacitance slew} >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_stage_timing $build/6_final_timing.rpt $corners -log_slack -clocks -hold_path -electrical
 report_design_area

@@ -35,26 +35,9 @@ set ::clock_tree_built 1
 set ::scan_free 1
 read_sdc flow/constraints/rfc_top_func.sdc
 
-proc report_state {title} {
-  puts "== $title"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -violators
-}
 report_state "before the ECO"
 
 # Every cell's master and place, and every net's pins, before the ECO
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -79,9 +79,12 @@ four-state reset check, the bump map for the top's IR analysis, and one `make si
 checkout.
 
 Open:
-- The sensor's 8 ns pulse width at `ref_clk` is now in the top's SDC, and the sign-off's `min_pulse_width.rpt`
-  gives 9.995 ns against it (slack +1.995 ns at SS and FF). The sign-off's own width records for the pin still take
-  the Liberty arc's stored 0, and which of the two its `slack` item judges was not examined (`doc/sensor.rst`).
+- The sign-off's `slack` item judges the sensor's pulse width at `ref_clk` against the Liberty arc's stored 0, not
+  against the 8 ns that the top's SDC states. It reads the width records of its own STA script, which take the
+  arc's value, and in release-02 its pulse-width figure is the smallest of them, +0.399 ns at a spine flop. This is
+  the command's behaviour. The sign-off's `min_pulse_width.rpt` and `runs/release-02-sensor.txt` stand in for it,
+  and both give 9.995 ns against 8 ns (slack +1.995 ns at SS and FF). No sign-off item fails, so `signoff/pending`
+  holds no row for it (`doc/sensor.rst`).
 - The mutant survivor above stays a survivor in the sign-off's count; the unit bench that catches it runs outside
   the sign-off.
 - The block's hand-off views drop the reset constraints, and their earliest clock to output lies up to 37 ps
