@@ -7,6 +7,16 @@ finding with its fix. Rows R1 to R16 come from the first review and S1 to S4 fro
 plan. The status column says what has been run and on which commit. Bench runs are those of ``signoff run --only
 bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite the runs recorded in ``runs/``.
 
+Rows E1 to E4 come from the review of ECO 1, the over-temperature hold. Their bench runs are those of ``signoff run
+signoff/rfc_top_eco1.toml --only lock,design,bench`` on ``3e4e7db`` with ``eco/rtl.patch`` and ``eco/tb.patch``
+applied by ``make eco-sources``, where all 12 runs pass and the ``over_temperature`` run gives
+``over_temperature_stop_cycles`` 2. The same testbench fails its ``over_temperature`` run on the release 1.1 RTL
+(491 errors, the first being ``TEMP_LIMIT`` reading 0 after a write of 0xFFFF_FFFF). The ECO's mutants check
+(``--only lock,design,bench,mutants``, same tree) catches 29 of 30 drawn mutants and 20 of 20 in control logic, and
+its one survivor is ``coefficient_valid``'s reset in ``forward_transform``, as in the release. None of its draws fell
+in ``TEMP_LIMIT`` or ``over_temperature_q``, so 13 hand-made faults there and in ``admission`` were simulated on
+scratch copies of the RTL, and every one fails the ``over_temperature`` run. No ECO netlist has been checked yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 29 7 27 18 14
@@ -177,3 +187,38 @@ bench`` on commit ``918292b`` (17 of 17 runs pass at the top); layout rows cite 
        synchronized request rises.
      - reset_sensor (after odd and even sample counts, ``TEMPERATURE`` keeps the last real code)
      - passes: bench on ``918292b`` (reset_sensor)
+   * - E1
+     - An enable in ``TEMP_LIMIT[31]`` could never be set, because the released bridge keeps no flop for
+       ``csr_wdata[31:16]``.
+     - high
+     - The enable is bit 15. Bits [31:16] stay unread.
+     - over_temperature (write, read back and enable through ``TEMP_LIMIT[15]``, a write of bit 31 that enables
+       nothing); scan shift simulation through every chain of the ECO netlist
+     - passes: ECO bench on ``3e4e7db`` (over_temperature). Scan shift simulation of the ECO netlist not run yet
+       (its run record will be ``runs/eco1-*.rst``)
+   * - E2
+     - The new term of ``hold`` is combinational to the four slices' ``hold`` pins, so an ECO that copies only the
+       register cones leaves the old gate in place. With ``HOLDOFF`` = 0 and a code over an enabled threshold,
+       ``hold`` would never rise.
+     - high
+     - The ECO copies the cone of the four slices' ``hold`` pins too.
+     - the ECO's equivalence check (macro inputs); over_temperature (stop figure with ``HOLDOFF`` = 0 and non-zero)
+     - passes: ECO bench on ``3e4e7db`` (``over_temperature_stop_cycles`` 2). On an RTL copy whose ``hold`` omits
+       ``over_temperature_q`` the run fails with 488 errors (write blocks entering from edge k + 7 with
+       ``HOLDOFF`` = 0). Equivalence check not run yet (no ECO netlist)
+   * - E3
+     - Only cells and routing were bounded, and the testbench cannot see edge k, at which the code or the
+       ``TEMP_LIMIT`` write is stored inside the design.
+     - medium
+     - The interface document gives fixed edge counts from the edges the testbench drives to edge k, and the ECO's
+       sign-off bounds ``bench_over_temperature_stop_cycles`` at 4.
+     - over_temperature (the figure under its goal, on RTL and on the ECO netlist in gatesim)
+     - passes on RTL: 2 against 4, ECO bench on ``3e4e7db``, with edge k for both triggers matching the design's
+       store edges in a probe run. Gatesim of the ECO netlist not run yet
+   * - E4
+     - A ``TEMPERATURE`` read whose data is taken one edge after a new code is stored (threshold 0x200 enabled,
+       last code 0x1FF, code 0x200 stored at edge k, data taken at k + 1) returns code 0x200 with bit 30 still 0.
+     - low
+     - The interface document states the case under Where requests meet.
+     - interface row; over_temperature (a read whose data is taken at k + 1)
+     - passes: ECO bench on ``3e4e7db`` (reads at k + 1 return 0x8000_0200 and 0x8000_03FF)

@@ -8,6 +8,13 @@ A write or read on one slice is never seen on another, and nothing is ordered be
 its clocks, resets, test pins and the register port. Below, a rule for one group is written with the slice's own
 port names (``north_wr_valid``), which are also the names on ``rfc_slice``.
 
+This document covers release 1.1 and ECO 1, the over-temperature hold, which makes release 1.2. A row or sentence
+marked ECO 1 applies from release 1.2 on, and everything unmarked applies to both. ECO 1 adds the ``TEMP_LIMIT``
+register and an over-temperature flag that holds every slice as the droop alarm does. It is made as patches to the
+released sources (``eco/rtl.patch`` and ``eco/tb.patch``), so the release 1.1 RTL and testbench stay as they are.
+Because ECO 1 maps address 0x0010, which release 1.1 leaves unmapped, the ECO's testbench drops 0x0010 from the
+``csr`` run's list of unmapped addresses. That is its only change to what a released run expects.
+
 Ports of the block
 ==================
 
@@ -421,6 +428,10 @@ The testbench prints each figure as the worst over the four slices.
      - from the ``core_clk`` edge from which the sensor launches ``alarm`` to the last edge at which any slice issues
        a pair's row 0 read or a slot read, over both transforms
      - 4
+   * - ``over_temperature_stop_cycles`` (ECO 1)
+     - from the ``core_clk`` edge k at which the code or the ``TEMP_LIMIT`` write that makes over-temperature true is
+       stored to the last edge at which any slice issues a pair's row 0 read or a slot read, over both transforms
+     - 4
 
 Register port
 =============
@@ -441,9 +452,9 @@ Register map
 ------------
 
 All registers are 32 bits on ``core_clk`` and reset by the core reset. They sit at the addresses below, and every
-other address is unmapped, including one whose bits [1:0] are not 0. An unmapped address reads 0, and a write to it
-is ignored, as is a write to a read-only register. A
-counter marked "write clears" goes to 0 on any write, whatever the data. Counters wrap at 2^32.
+other address is unmapped, including one whose bits [1:0] are not 0. Address 0x0010 is unmapped in release 1.1 and
+holds ``TEMP_LIMIT`` from ECO 1. An unmapped address reads 0, and a write to it is ignored, as is a write to a
+read-only register. A counter marked "write clears" goes to 0 on any write, whatever the data. Counters wrap at 2^32.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +484,13 @@ counter marked "write clears" goes to 0 on any write, whatever the data. Counter
      - ``TEMPERATURE``
      - RO
      - 0
-     - [9:0] last temperature code, [31] set once a code has arrived since the last core reset. Other bits 0
+     - [9:0] last temperature code, [31] set once a code has arrived since the last core reset. Other bits 0.
+       ECO 1 adds [30], over-temperature
+   * - 0x0010
+     - ``TEMP_LIMIT`` (ECO 1)
+     - RW
+     - 0
+     - [9:0] threshold code, [15] enable. Other bits read 0 and ignore writes
    * - 0x0100 + 0x20K
      - ``BLOCKS_K``
      - RO, write clears
@@ -504,8 +521,15 @@ Slice 1's counters therefore start at 0x0120, slice 2's at 0x0140 and slice 3's 
 counter a few cycles after it happens, through the slice's pulse flop and one register stage in the spine, so a
 testbench compares counters once traffic has stopped.
 
-``hold`` is high while the captured alarm is high and for ``HOLDOFF`` cycles after it falls, so ``HOLDOFF`` = 0
-makes it follow the alarm alone.
+In release 1.1 ``hold`` is high while the captured alarm is high and for ``HOLDOFF`` cycles after it falls, so
+``HOLDOFF`` = 0 makes it follow the alarm alone.
+
+ECO 1 adds over-temperature as a second cause. Over-temperature is true while the enable in ``TEMP_LIMIT`` is set, a
+code has arrived since the last core reset (``TEMPERATURE[31]``) and the last code is at or above the threshold,
+compared unsigned. It is a register, read as ``TEMPERATURE[30]``, one core cycle behind the code and ``TEMP_LIMIT``.
+``hold`` is high while the captured alarm or over-temperature is high and for ``HOLDOFF`` cycles after the later of
+the two falls, because the hold-off counter reloads in every cycle in which either is high. ``ALARM_COUNT`` still
+counts droop alarms only. No register keeps write data bits [31:16], which is why the enable is bit 15.
 
 Resets
 ======
@@ -529,16 +553,22 @@ transfer the block accepts after it is handled like any other.
        response. A register access not yet carried out waits.
      - Every register holds its reset value. Write beats are dropped and counted until one with ``first``. The drain
        window runs, and slots start again at 0. A waiting register access is carried out and acknowledged.
+       ECO 1: ``TEMP_LIMIT``, ``TEMPERATURE[31]`` and over-temperature are 0, so over-temperature's part of ``hold``
+       falls with the reset, as the alarm's does. It stays 0 until the enable is written and a code has arrived
    * - ``reg_rst_n``
      - ``csr_ack`` is low. The access in progress is abandoned, so a write may or may not take effect, and it is
        never acknowledged. If it takes effect, it does so at its own address with its own data, whatever the pins
-       carry during the reset, also when it was waiting out a core reset. ``csr_req`` must be low. Slice traffic and the registers are not affected.
+       carry during the reset, also when it was waiting out a core reset. ``csr_req`` must be low. Slice traffic and
+       the registers are not affected. ECO 1: ``TEMP_LIMIT``, ``TEMPERATURE`` and over-temperature keep their values,
+       and so does a hold that over-temperature causes
      - The first access may take longer than usual, because the bridge first waits for the core side to drop its
        acknowledge of the abandoned access.
    * - ``sensor_rst_n``
      - The temperature transfer stops. ``TEMPERATURE`` keeps its last code and its valid bit. The alarm path and all
-       traffic are not affected.
+       traffic are not affected. ECO 1: over-temperature follows the stored code, so it keeps its value, and so does
+       a hold that it causes
      - Temperature codes cross again. No code taken before the reset is stored twice, and no false code is stored.
+       ECO 1: over-temperature changes only once the first code after the reset is stored (Fixed latencies)
 
 Where requests meet
 ===================
@@ -572,14 +602,27 @@ Where requests meet
      - ``ALARM_COUNT`` and the hold-off counter are held at 0. If the alarm is still high when the reset ends, it
        is captured as a new rising edge and counted once.
    * - ``HOLDOFF`` written while ``hold`` is high
-     - The new value is used from the next cycle in which the alarm is high. A count-down in progress continues from
-       the old value.
+     - The new value is used from the next cycle in which the alarm is high (ECO 1: the alarm or over-temperature).
+       A count-down in progress continues from the old value.
+   * - The alarm and over-temperature together (ECO 1)
+     - ``hold`` stays high until ``HOLDOFF`` cycles after the later of the two falls. Only the alarm is counted in
+       ``ALARM_COUNT``.
+   * - A ``TEMP_LIMIT`` write and a new code stored at the same edge (ECO 1)
+     - Both take effect at that edge, and over-temperature reflects both at the next edge. It never reflects one
+       without the other.
+   * - Over-temperature during a core reset (ECO 1)
+     - It is held at 0. The reset also clears the enable and ``TEMPERATURE[31]``, so it stays 0 after the reset until
+       ``TEMP_LIMIT`` is written with the enable and a new code has arrived.
    * - A counter incremented and cleared in the same cycle
      - The counter restarts from the event: it reads 1 afterwards, so no event is lost.
    * - A counter read while it is counting
      - The read returns the value before or after the increment. The order is free.
    * - ``TEMPERATURE`` read while a new code arrives
      - The read returns the old or the new code, both of them real samples. The order is free.
+   * - ``TEMPERATURE`` read while a new code arrives (ECO 1)
+     - Bit 30 follows the code one cycle later, so a read whose data is taken at the edge after the store returns the
+       new code with bit 30 still at its old value. With ``TEMP_LIMIT`` at 0x8200 and the last code 0x1FF, code
+       0x200 stored at edge k reads 0x8000_0200 when the read's data is taken at k + 1, and 0xC000_0200 from k + 2.
    * - A register access during a core reset
      - An access that the core side carried out before the reset acts is acknowledged and not repeated, and the
        reset then undoes its effect like that of any earlier write. An access not yet carried out waits, with
@@ -595,7 +638,8 @@ Fixed latencies
 ===============
 
 These figures are set by the RTL and were measured by the slice and read-path unit benches and the top bench. The
-testbench relies on the two latencies to see from the pins when a block enters a transform.
+testbench relies on the two latencies to see from the pins when a block enters a transform, and in ECO 1 on the
+register and temperature counts to find edge k from the edges it drives.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +664,24 @@ testbench relies on the two latencies to see from the pins when a block enters a
    * - Alarm stop
      - 2
      - ``alarm_stop_cycles`` as defined under Performance
+   * - Over-temperature stop (ECO 1)
+     - 2
+     - ``over_temperature_stop_cycles`` as defined under Performance. Over-temperature is registered at edge k + 1,
+       and every slice's ``hold_q`` takes it at k + 2
+   * - Register access
+     - 3
+     - ``core_clk`` edges from the ``reg_clk`` edge at which the bridge samples ``csr_req`` to the edge at which a
+       write takes effect or a read takes its data. An idle bridge samples ``csr_req`` at the first ``reg_clk`` edge
+       after the edge that raised it
+   * - Temperature store
+     - 3
+     - ``core_clk`` edges from the ``sensor_clk`` edge that samples ``temp_code`` to the edge at which ``TEMPERATURE``
+       takes the code
+   * - Temperature sampling
+     - 2, then 6
+     - ``sensor_clk`` edges from the first edge that samples ``sensor_rst_n`` high to the first sample of
+       ``temp_code``, and then between samples while neither the core nor the sensor reset acts. The pin must have
+       been low for at least 4 ``sensor_clk`` cycles with ``core_clk`` running
    * - Write queue depth
      - 16
      - entries. The minimum for full rate at the planned ``WRITE_LATENCY`` is 8, plus 2 when the channel takes one
@@ -637,3 +699,10 @@ testbench relies on the two latencies to see from the pins when a block enters a
    * - Sensor reset delay
      - 2
      - sensor clock edges from ``sensor_rst_n`` to the sensor side of the temperature crossing
+
+The register access and temperature counts describe release 1.1 as well, since ECO 1 changes neither the bridge nor
+the crossing. They were confirmed in simulation of the ECO 1 RTL against the design's own store edges, with a probe
+kept outside the testbench. They hold when a synchronizer's first stage resolves at its first edge, as it does in
+simulation. In silicon a metastable first stage can add one ``core_clk`` edge before the store, which moves edge k
+but not the stop bound, since the bound is counted from k. The sensor model presents a requested code 2 ns after a
+``ref_clk`` edge, so a code requested before sensor edge p is sampled at the first sampling edge after p.

@@ -8,10 +8,11 @@ half the size of the block, and on the way back it turns segments into blocks ag
 same size, motion compensation can still fetch any block by its address. The transcoder holds two of these blocks,
 one per interface.
 
-The block contains four identical slices (``rfc_slice``), one per x16 channel, around a vertical spine. The spine
-holds the pin stations, the register port and the thermal and droop sensor, whose alarm stops new work in every
-slice. The block is built in ASAP7 and runs on the memory controller's clock, 1066.7 MHz (937.5 ps), an eighth of
-8533 MT/s. Ports, registers and ordering rules are given in the interface document.
+The block contains four identical slices (``rfc_slice``), one per x16 channel, around a vertical spine. The spine holds
+the pin stations, the register port and the thermal and droop sensor, whose alarm stops new work in every slice. From
+ECO 1 (release 1.2) a temperature code at or above a programmed threshold stops it in the same way. The block is built
+in ASAP7 and runs on the memory controller's clock, 1066.7 MHz (937.5 ps), an eighth of 8533 MT/s. Ports, registers and
+ordering rules are given in the interface document.
 
 Levels
 ======
@@ -32,6 +33,10 @@ Levels
      - ``rfc_top``
      -
      - ``signoff/rfc_top.toml``
+   * - Top, ECO 1
+     - ``rfc_top`` with ``eco/rtl.patch``
+     -
+     - ``signoff/rfc_top_eco1.toml``
    * - Black box
      - ``thermal_droop_sensor``
      - ``u_sensor`` in ``rfc_top``
@@ -40,6 +45,12 @@ Levels
 Slice 0 is north-west, 1 north-east, 2 south-west and 3 south-east. The slice is hardened once and placed four
 times. The top is flat apart from the slices and the sensor, and the SRAMs all sit inside the slices. The limits
 of each level are kept in ``signoff/rfc_slice.limits.toml`` and ``signoff/rfc_top.limits.toml``.
+
+Release 1.1 is the block as described here without the parts marked ECO 1. ECO 1, the over-temperature hold, makes
+release 1.2. It changes only the spine (``admission``, ``csr_file`` and their connection in ``rfc_top``), so the
+slices stay as hardened. The released RTL and testbench stay as they are, and ``make eco-sources`` copies them to
+``build/rfc_top_eco1/src`` and applies ``eco/rtl.patch`` and ``eco/tb.patch``. ``designs/rfc_top_eco1.json`` names
+those copies, and the ECO's layout starts from the released top's final database.
 
 Data flow
 =========
@@ -385,21 +396,23 @@ Spine
        register stage.
    * - ``admission``
      - Routes each slice's buses to its pin group and drives every slice's ``hold`` input with
-       ``alarm_q | holdoff_active``.
+       ``alarm_q | holdoff_active``, and from ECO 1 with ``alarm_q | over_temperature_q | holdoff_active``.
    * - ``csr_bridge``
      - Register port front end on ``reg_clk``. A request crosses to ``core_clk`` by a four-phase handshake over two
        ``sync_cell`` synchronizers, with the address and data held stable while the request is up. The
        acknowledge and read data come back the same way.
    * - ``csr_file``
      - Control and status registers on ``core_clk``. The slices' event pulses pass one register stage before
-       they are counted.
+       they are counted. ECO 1 adds ``TEMP_LIMIT`` and the flop ``over_temperature_q``, which compares the stored
+       code with the threshold.
    * - ``sensor_interface``
      - Captures the droop alarm in ``alarm_q``, a flop on ``core_clk`` placed next to the sensor. Captures the
        temperature code on the sensor clock and moves it to ``core_clk``.
 
 The hold-off counter is 16 bits. It is loaded from the ``HOLDOFF`` register on every cycle that ``alarm_q`` is high
-and counts down after, and ``holdoff_active`` is high while it is not zero. No register may be placed between
-``alarm_q`` and the slices' ``hold_q`` flops, for the reason given under Alarm budget.
+(from ECO 1, ``alarm_q`` or ``over_temperature_q``) and counts down after, and ``holdoff_active`` is high while it is
+not zero. No register may be placed between ``alarm_q`` and the slices' ``hold_q`` flops, for the reason given under
+Alarm budget, and from ECO 1 the same holds for ``over_temperature_q``.
 
 The temperature code crosses by a four-phase request and acknowledge, both reset low. The sensor side holds the code
 and raises the request. The core side stores the code when its synchronized request rises and then raises the
@@ -524,17 +537,19 @@ segments is written, except one already on a south output, which may still trans
 Reads that were accepted but not yet answered lose their slots and never get a response, so the requester must issue
 them again. Their returns may still arrive, and the drain window drops them. The registers return to their reset
 values. The other two domains keep running. A register access that has not yet reached the core side waits and is
-carried out when the core reset ends, and a temperature code in flight is stored after it.
+carried out when the core reset ends, and a temperature code in flight is stored after it. From ECO 1 the reset also
+clears ``TEMP_LIMIT`` and ``over_temperature_q``, so an over-temperature hold ends with it.
 
 A **register-port reset** restarts only the ``reg_clk`` side of ``csr_bridge``. Slice traffic, the alarm path and the
-registers are untouched. The access in progress is abandoned, so a write may or may not have taken effect, and it is
-never acknowledged. Before the bridge starts the next access it waits until the core side has dropped its
-acknowledge of the abandoned one.
+registers are untouched, and from ECO 1 so are ``TEMP_LIMIT`` and an over-temperature hold. The access in progress is
+abandoned, so a write may or may not have taken effect, and it is never acknowledged. Before the bridge starts the next
+access it waits until the core side has dropped its acknowledge of the abandoned one.
 
 A **sensor reset** restarts only the sensor side of the temperature crossing. The alarm path runs on ``core_clk``, so
-droop protection carries on, and ``TEMPERATURE`` keeps the last code that crossed completely. Because a code is
-stored only when the request rises, and the request and the code change only on sensor clock edges 20 ns apart, a
-reset cannot produce a false code.
+droop protection carries on, and ``TEMPERATURE`` keeps the last code that crossed completely. From ECO 1
+``over_temperature_q`` keeps following that code, so an over-temperature hold lasts until a new code arrives after the
+reset. Because a code is stored only when the request rises, and the request and the code change only on sensor clock
+edges 20 ns apart, a reset cannot produce a false code.
 
 The port-level rules for each case, including the drain window, are in the interface document.
 
@@ -646,6 +661,35 @@ Counted at the read, the last entry is at edge 2. Counted at the word that reach
 937.5 - 150 - 28 = 759.5 ps for a few microns of wire. The second runs from ``alarm_q`` through the OR with
 ``holdoff_active`` to each slice's ``hold`` pin, about 40 um away near the channel, and uses the partition budget
 below like any other slice input.
+
+Over-temperature budget (ECO 1)
+-------------------------------
+
+The same bound applies to over-temperature, counted from edge k, at which the code or the ``TEMP_LIMIT`` write that
+makes it true is stored. Edge k cannot be seen at the pins, so the interface document gives the counts that place it
+from the edges a testbench drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - k
+     - ``TEMPERATURE`` or ``TEMP_LIMIT`` stores the value that makes over-temperature true
+   * - k + 1
+     - ``over_temperature_q`` is set
+   * - k + 2
+     - every slice's ``hold_q`` captures ``hold``. A pair read or a slot read can still issue at this edge
+   * - k + 3
+     - no new entry
+   * - k + 4
+     - the limit
+
+``over_temperature_q`` reaches the slices' ``hold`` pins through the same OR as ``alarm_q``, so the last entry is at
+k + 2, as for the alarm, with the same cycle of margin. Because that OR is combinational, the ECO must copy the
+whole cone of the four slices' ``hold`` pins, not only the register cones. The ECO's sign-off bounds
+``bench_over_temperature_stop_cycles`` at 4 (``signoff/rfc_top_eco1.toml``).
 
 Partition port budgets
 ----------------------
@@ -963,10 +1007,10 @@ sensor-side flops of the temperature crossing run on the free ``sensor_clk`` and
 Verification
 ============
 
-The specification and the bit-exact Python model in ``model/`` come before the RTL. The model writes the test
-vectors in ``tests/cases/`` and has its own tests. The self-checking top-level testbench is written from this
-specification and the interface document, not from the RTL, and prints the figures defined in the interface
-document. Its runs are:
+The specification and the bit-exact Python model in ``model/`` come before the RTL. The model writes the test vectors in
+``tests/cases/`` and has its own tests. It covers the codec only, not the register map or the alarm, so ECO 1 needs no
+change to it. The self-checking top-level testbench is written from this specification and the interface document, not
+from the RTL, and prints the figures defined in the interface document. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -995,6 +1039,16 @@ document. Its runs are:
      - reads of every format, edge values and random payloads
    * - scan
      - with ``test_mode`` and ``scan_en`` high, every gate is open and the sensor's reference clock stays still
+   * - over_temperature (ECO 1)
+     - ``TEMP_LIMIT``'s bits and reset value, the enable set and cleared while hot, codes and thresholds at 0 and
+       0x3FF, crossings both ways, ``HOLDOFF`` 0 and non-zero, the alarm inside an over-temperature hold and the
+       reverse, each reset alone during a hold with an access right after it, and a ``TEMPERATURE`` read whose data
+       is taken one edge after a store. Gives ``over_temperature_stop_cycles`` for both triggers, a code and a
+       ``TEMP_LIMIT`` write
+
+The sign-off allows twelve runs, so ECO 1's testbench takes a list of tests in one run and runs ``reset_reg`` and
+``reset_sensor`` as ``+test=reset_reg,reset_sensor``, applying every reset and repeating the bring-up between them.
+Every released run is kept, and the ``csr`` run no longer counts 0x0010 as unmapped.
 
 Besides ``signoff``, the project's scripts check slice utilization and channel widths, the SLVT share (at most 35%
 of cells), the scan chains by shift simulation, flat timing across both levels, and a four-state reset simulation in

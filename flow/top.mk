@@ -47,9 +47,10 @@ top-place: $(TOP)/3_place.odb
 # levels (the bench's mutants too), the slice through global placement with its early
 # sign-off, floorplan check and scan shift simulation, the four-state reset
 # simulation, the forward transform's unit bench, the top's synthesis with its early
-# sign-off, and the sensor views. The two bench runs go in the background beside the flow, each with
-# its own cores and output folder, and are read back at the end. Every step runs,
-# and the last line counts them.
+# sign-off, the sensor views, and ECO 1's patched sources with its design and bench
+# checks. The bench runs go in the background beside the flow, each with its own
+# cores and output folder, and are read back at the end. Every step runs, and the
+# last line counts them.
 CI_OUT := $(BUILD)/signoff/ci
 
 .PHONY: test
@@ -66,6 +67,8 @@ test:
 	background() { \
 	  log=$$1; shift; { "$$@" > $$log.log 2>&1; echo $$? > $$log.rc; } & \
 	}; \
+	step "ECO sources" $(MAKE) --no-print-directory eco-sources; \
+	background $(CI_OUT)/eco_bench signoff run signoff/rfc_top_eco1.toml -j 2 --only lock,design,bench --out $(CI_OUT)/rfc_top_eco1_bench; \
 	background $(CI_OUT)/top_bench signoff run signoff/rfc_top.toml -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rfc_top_bench; \
 	background $(CI_OUT)/slice_bench signoff run signoff/rfc_slice.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rfc_slice_bench; \
 	step "model tests" $(PYTHON) -m pytest -q tests/; \
@@ -81,6 +84,7 @@ test:
 	wait; \
 	collect "top design, bench and mutants" $(CI_OUT)/top_bench; \
 	collect "slice design, bench and mutants" $(CI_OUT)/slice_bench; \
+	collect "ECO design and bench" $(CI_OUT)/eco_bench; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -1,7 +1,13 @@
-# Synthesis of one level to ASAP7 cells: yosys -p "tcl flow/synth/synth.tcl LEVEL"
+# Synthesis of one level to ASAP7 cells: yosys -p "tcl flow/synth/synth.tcl LEVEL [TOP]"
 yosys -import
 set level [lindex $argv 0]
 set build build/$level
+
+# An ECO's build folder is named after the ECO, its top module after the level
+set top [lindex $argv 1]
+if {$top eq ""} {
+  set top $level
+}
 source flow/common/platform.tcl
 
 # Cells and the level's macros as black boxes
@@ -10,14 +16,14 @@ foreach lib [concat $cell_libs(ss) [macro_libs ss]] {
 }
 
 # RTL from the level's file list
-read_slang --top $level --ignore-assertions -f $build/rtl.f
-hierarchy -check -top $level
+read_slang --top $top --ignore-assertions -f $build/rtl.f
+hierarchy -check -top $top
 
 # The level is flattened. The units' outputs are mostly registered, so hierarchy would
 # buy no timing and would only stop ABC at unit boundaries, such as between the
 # selector's choice and the packer's wide mux. Registers keep their instance path in
 # their names (u_segment_decoder.sample_sum), so timing reports still name the unit.
-synth -top $level -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 renames -wire
 opt -purge
 
