@@ -132,6 +132,7 @@ slice-ci: $(SLICE)/3_global.odb
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # Layout pictures for runs/ and the README, from the placed checkpoints
 runs/%_placed.png: scripts/layout_boxes.tcl scripts/layout_picture.py
@@ -161,7 +162,8 @@ signoff/rfc_top.bumps.toml: $(TOP)/2_pdn.odb scripts/bump_sources.tcl
 bumps: signoff/rfc_top.bumps.toml
 
 # Whole sign-off from a clean checkout: both levels to GDS, the slice's run before the
-# top's, which needs it, then the project's own scripts on the final netlists. It
+# top's, which needs it, then the project's own scripts on the final netlists, and ECO 1
+# on the released top's database with its own sign-off and scripts (flow/eco.mk). It
 # takes hours, so it stays out of CI. With make -j 3 the slice's sign-off runs beside
 # the top's flow, and the own scripts beside the top's sign-off. Flat timing waits for
 # the top's sign-off, because it reads that run's netlist and SPEF. Each part writes its
@@ -205,8 +207,10 @@ signoff-own-status: slice-final slice-views top-final
 signoff-flat-status: signoff-top-status
 	$(call status,$(MAKE) --no-print-directory flat-timing,flat_timing)
 
-signoff: signoff-slice-status signoff-top-status signoff-own-status signoff-flat-status
-	@failed=0; for part in signoff_rfc_slice signoff_rfc_top own_checks flat_timing; do \
+signoff: signoff-slice-status signoff-top-status signoff-own-status signoff-flat-status \
+  signoff-eco-status signoff-eco-own-status signoff-eco-flat-status
+	@failed=0; for part in signoff_rfc_slice signoff_rfc_top own_checks flat_timing \
+	  signoff_rfc_top_eco1 eco_own_checks eco_flat_timing; do \
 	  rc=$$(cat $(STATUS)/$$part.rc 2>/dev/null || echo missing); \
 	  echo "$$part: exit $$rc, $$(cut -d' ' -f2-3 $(STATUS)/$$part.time 2>/dev/null)"; \
 	  test "$$rc" = 0 || failed=1; \
