@@ -50,8 +50,8 @@ proc eco_legalize {added} {
     odb::dbInst_destroy $inst
   }
 
-  # A site of space beside each new cell: abutting the released cells, one new cell left
-  # a released flop's SI pin with no access point for the router (DRT-1231)
+  # A site of space beside each new cell, to leave the released cells' pins beside it
+  # room for access
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
@@ -103,10 +103,15 @@ proc eco_legalize {added} {
 }
 
 # Nets whose pins differ from the released database's (its connectivity dump) lose their
-# wires and are routed again, globally and then in detail. The list of nets goes to
+# wires, and so do the signal nets with a pin within GROW um of the new cells' box. Then
+# every net is routed globally and the nets without wires in detail. With only the
+# changed nets unrouted, the router ripped up a released net beside the new cells in its
+# third pass and found no access point at one of its pins, a flop's SI (DRT-1231), after
+# incremental and after whole global routing alike. The list of nets goes to
 # PREFIX_nets.txt, the router's markers to PREFIX_drc.rpt.
-proc eco_route {dump_path prefix} {
+proc eco_route {dump_path prefix new_cells grow} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set released [dict create]
   set dump [open $dump_path]
   while {[gets $dump line] >= 0} {
@@ -129,43 +134,38 @@ proc eco_route {dump_path prefix} {
       lappend changed $net
     }
   }
-  puts "ECO route: [llength $changed] nets to route"
+  set pin_changes [llength $changed]
+
+  # Nets near the new cells
+  set margin [expr {round($grow * $dbu)}]
+  set x0 [expr {[tcl::mathfunc::min {*}[lmap inst $new_cells { [$inst getBBox] xMin }]] - $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}[lmap inst $new_cells { [$inst getBBox] yMin }]] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}[lmap inst $new_cells { [$inst getBBox] xMax }]] + $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}[lmap inst $new_cells { [$inst getBBox] yMax }]] + $margin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net in $changed} continue
+      lappend changed $net
+    }
+  }
+  puts "ECO route: [llength $changed] nets to route, $pin_changes of them with changed pins"
   set out [open ${prefix}_nets.txt w]
   puts $out [join [lsort [lmap net $changed { $net getName }]] \n]
   close $out
 
-  # The release was routed before fill. With the fillers in place, the router found no
-  # access point for a released flop's SI pin beside the ECO (DRT-1231), so they are
-  # lifted while it runs and put back under their own names.
-  set db [ord::get_db]
-  set lifted {}
-  foreach inst [$block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]]} continue
-    lappend lifted [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
-  puts "ECO route: [llength $lifted] fillers lifted"
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
   foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_report_file ${prefix}_congestion.rpt
 
   set_thread_count 8
   detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
   set_thread_count 4
-
-  foreach entry $lifted {
-    lassign $entry name master location orient status
-    set filler [odb::dbInst_create $block $master $name]
-    $filler setOrient $orient
-    $filler setLocation {*}$location
-    $filler setPlacementStatus $status
-  }
-  global_connect
 }

@@ -51,7 +51,8 @@ close $out
 estimate_parasitics -placement
 report_state "after repair, on placement estimates"
 
-eco_route $build/start_netlist.txt $build/5_route
+set new_cells [lmap name $patched { $block findInst $name }]
+eco_route $build/start_netlist.txt $build/5_route $new_cells 5
 check_antennas
 source flow/common/supply_check.tcl
 write_db $build/5_route.odb

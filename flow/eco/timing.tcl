@@ -67,7 +67,7 @@ puts "ECO timing: [llength $changed] cells new or resized"
 set removed {}
 if {[llength $changed]} {
   set removed [eco_legalize $changed]
-  eco_route $build/start_netlist.txt $build/5_timing
+  eco_route $build/start_netlist.txt $build/5_timing $changed 5
   check_antennas
   source flow/common/supply_check.tcl
 }
