@@ -1,7 +1,8 @@
 # ECO 1, timing on extracted parasitics. The routed ECO is timed against the top's
-# functional constraints at SS and FF, and repaired only where sign-off needs it: setup
-# by resizing new cells, with every released cell dont_touch, and hold by delay buffers,
-# which are placed with the released cells locked and then routed.
+# functional constraints at SS and FF, and repaired only where sign-off needs it: slew
+# by buffers in front of new loads, setup by resizing new cells with every released
+# cell dont_touch, and hold by delay buffers. New and grown cells are placed with the
+# released cells locked, and routed.
 set build build/rfc_top_eco1
 set checkpoint $build/5_route.odb
 set corners {ss ff}
@@ -26,15 +27,44 @@ proc margins {} {
   return [list $setup $hold $electrical]
 }
 lassign [margins] setup hold electrical
-if {$electrical > 0} {
-  error "ECO timing: slew or capacitance violations, which this stage does not repair"
-}
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set patched [split [string trim [read [open $build/1_patch_added.txt]]] \n]
+
+# Slew: a released net that the new cells overload keeps its released loads, and its new
+# loads move behind a buffer of their own beside them
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  if {$net ni $slow_nets} { lappend slow_nets $net }
+}
+set buffered 0
+foreach net $slow_nets {
+  set loads {}
+  set sx 0; set sy 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] ni $patched} continue
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+  }
+  if {[llength $loads] == 0} {
+    error "ECO timing: slew on [$net getName], which has no new load"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$sx / [llength $loads] / double($dbu)}] [expr {$sy / [llength $loads] / double($dbu)}]]
+  insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location $location -buffer_name eco1_slew_$buffered -net_name eco1_slew_net_$buffered
+  puts "ECO timing: [llength $loads] new loads of [$net getName] behind eco1_slew_$buffered"
+  incr buffered
+}
 if {$setup < 5} {
   set touchable {}
   foreach inst [$block getInsts] {
@@ -48,7 +78,7 @@ if {$setup < 5} {
     $inst setDoNotTouch 0
   }
 }
-if {$hold < 5} {
+if {$hold < 0} {
   repair_timing -hold -hold_margin 6
 }
 
