@@ -105,10 +105,8 @@ eco eco-final: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/6_final.v
 
 # The ECO's [frozen] table lists the cells that its stages removed. The file is
 # committed, so that sign-off reads it without a build; make eco-frozen writes it anew.
-signoff/rfc_top_eco1.frozen.toml: $(ECO)/5_timing.odb scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py --start $(ECO_START) --logic $(ECO)/1_patch_removed.txt \
-	  --fillers $(ECO)/2_place_fillers.txt --fillers $(ECO)/5_route_fillers.txt \
-	  --fillers $(ECO)/5_timing_fillers.txt --out $@
+signoff/rfc_top_eco1.frozen.toml: $(ECO)/1_patch.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --start $(ECO_START) --logic $(ECO)/1_patch_removed.txt --out $@
 
 .PHONY: eco-frozen
 eco-frozen: signoff/rfc_top_eco1.frozen.toml
