@@ -44,7 +44,7 @@ RUN_ECO := env MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" $(R
 $(ECO)/start_netlist.txt: $(ECO_START) flow/eco/netlist_dump.tcl
 	$(call run,env DUMP_DB=$< DUMP_OUT=$@ $(RUN_OPENROAD) flow/eco/netlist_dump.tcl,dump_start)
 
-$(ECO)/synth_netlist.txt: $(ECO)/synth.v flow/eco/netlist_dump.tcl
+$(ECO)/synth_netlist.txt: $(ECO)/synth.v flow/eco/netlist_dump.tcl $(TOP_MACRO_LEFS)
 	$(call run,env DUMP_VERILOG=$< DUMP_OUT=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	  MACRO_LIBS="$(rfc_top_MACRO_LIBS)" $(RUN_OPENROAD) flow/eco/netlist_dump.tcl,dump_synth)
 
@@ -138,17 +138,17 @@ eco-sensor-excerpt:
 	@mkdir -p $(ECO_CHECKS)
 	$(PYTHON) scripts/sensor_excerpt.py $(ECO_SIGNOFF) -o $(ECO_CHECKS)/sensor.txt
 
-# Parts of make signoff for the ECO, after the release's top
+# Parts of make signoff for the ECO, once the release's top is built
 SIGNOFF_ECO_JOBS ?= 10
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-eco-status signoff-eco-own-status signoff-eco-flat-status
-signoff-eco-status: eco-final slice-final slice-views signoff-top-status
+signoff-eco-status: eco-final slice-final slice-views
 	$(call status,signoff run signoff/rfc_top_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_ECO_FLAGS),signoff_rfc_top_eco1)
 
 signoff-eco-own-status: eco-final slice-final
 	$(call status,$(MAKE) --no-print-directory eco-checks,eco_own_checks)
 
-signoff-eco-flat-status: signoff-eco-status signoff-flat-status
+signoff-eco-flat-status: signoff-eco-status
 	$(call status,$(MAKE) --no-print-directory eco-flat-timing && $(MAKE) --no-print-directory eco-sensor-excerpt,eco_flat_timing)
 
 # The spine around the ECO's new cells (red), from its final database
