@@ -139,22 +139,40 @@ class Netlist:
         return "logic"
 
 
+DENSITIES = 5
+
+
+WALKING = {}
+
+
 def source_value(key, values, densities={}):
-    """Random words, each of a density drawn for it and shared by the bits of one bus, so
-    that decoders see their patterns (an address of mostly zeros beside a reset held
-    inactive)."""
+    """Random words, each of a density drawn for it (1/2, 1/16, 15/16, 1/64 or 63/64). The
+    bits of one bus share the density of a word, so that decoders see their patterns (an
+    address of mostly zeros beside a reset held inactive), and every source shares it in
+    one word of four, so that near-constant states such as all zeros are reached too."""
+    if key not in values and "count" in WALKING:
+        # One source high with all others low, and one low with all others high
+        index = WALKING["count"]
+        WALKING["count"] += 1
+        if 2 * index + 2 > WIDTH:
+            raise SystemExit("more sources than walking lanes")
+        values[key] = (1 << index) | (MASK ^ (1 << (WIDTH // 2 + index))) & ~((1 << (WIDTH // 2)) - 1)
     if key not in values:
         group = re.sub(r"\\\[\d+\\\]", "", key)
+        if "*" not in densities:
+            densities["*"] = [random.randrange(DENSITIES) if random.randrange(4) == 0 else None
+                              for _ in range(WIDTH // WORD)]
         if group not in densities:
-            densities[group] = [random.randrange(3) for _ in range(WIDTH // WORD)]
+            densities[group] = [random.randrange(DENSITIES) for _ in range(WIDTH // WORD)]
         value = 0
-        for density in densities[group]:
+        for shared, own in zip(densities["*"], densities[group]):
+            density = own if shared is None else shared
             word = random.getrandbits(WORD)
-            if density == 1:
-                for _ in range(3):
+            rounds = {0: 0, 1: 3, 2: 3, 3: 5, 4: 5}[density]
+            for _ in range(rounds):
+                if density in (1, 3):
                     word &= random.getrandbits(WORD)
-            elif density == 2:
-                for _ in range(3):
+                else:
                     word |= random.getrandbits(WORD)
             value = (value << WORD) | word
         values[key] = value
@@ -222,8 +240,15 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--check", action="store_true",
                         help="only compare: every register input, macro input and output port alike")
+    parser.add_argument("--walking", action="store_true",
+                        help="with --check, one source high (or low) at a time in place of random words")
     arguments = parser.parse_args()
     random.seed(1)
+    if arguments.walking:
+        global WIDTH, MASK
+        WIDTH = 1 << 15
+        MASK = (1 << WIDTH) - 1
+        WALKING["count"] = 0
 
     cells = read_liberty(arguments.liberty)
     functions = {}
@@ -263,14 +288,42 @@ def main():
 
     added_loads = {}
 
-    def nearest(value, near):
+    # A cut needs the same support as well as the same words: the sources that reach the
+    # net. Random words missed a rare case (a register-port decode) in which a cut of the
+    # hold-off counter differed, which the sign-off's equivalence check then found.
+    source_index = {}
+
+    def support(netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = 0
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "logic":
+            key = net if driver is None else (driver[0] + "/" + driver[1] if driver[0] != "port" else "port:" + driver[1])
+            bits = 1 << source_index.setdefault(key, len(source_index))
+        else:
+            bits = 0
+            for input_net in netlist.insts[driver[0]]["in"].values():
+                bits |= support(netlist, input_net, memo)
+        memo[net] = bits
+        return bits
+
+    old_support = {}
+    new_support = {}
+
+    def nearest(value, near, net_new):
+        wanted = support(new, net_new, new_support)
         best = None
         for net in by_value[value]:
+            if support(old, net, old_support) != wanted:
+                continue
             place = place_of(net)
             gap = 0.0 if place is None or near is None else abs(place[0] - near[0]) + abs(place[1] - near[1])
             score = gap + 3.0 * (len(old.loads.get(net, [])) + added_loads.get(net, 0))
             if best is None or score < best[0]:
                 best = (score, net)
+        if best is None:
+            return None
         added_loads[best[1]] = added_loads.get(best[1], 0) + 1
         return best[1]
 
@@ -342,7 +395,9 @@ def main():
         constant = value in (0, MASK) and not (driver and driver[0] != "port"
                                                and new.insts[driver[0]]["master"].startswith("TIE"))
         if value in by_value and net not in dependent and not constant:
-            return nearest(value, near)
+            match = nearest(value, near, net)
+            if match is not None:
+                return match
         if net in new_nets:
             return new_nets[net]
         if driver is None or driver[0] == "port":
