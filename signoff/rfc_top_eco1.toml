@@ -16,3 +16,21 @@ gds = "build/rfc_top_eco1/6_final.gds"
 [[goal]]
 figure = "bench_over_temperature_stop_cycles"
 max = 4
+
+# The ECO's size, from the patch builder's figures: 359 cells copied from the patched
+# synthesis, 12 of them flops, and up to about 40 buffers and resized cells from timing
+# repair
+[[goal]]
+figure = "cells_added"
+max = 400
+
+# No released cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# About 750 nets whose pins change, and the nets with a pin within 5 um of the new cells,
+# which are routed afresh with them (3,100 in all on the first ECO of this flow)
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
