@@ -2,7 +2,7 @@
 [frozen]
 start = "build/rfc_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# 194 cells of the old cones, left driving nothing by the patch
+# 215 cells of the old cones, left driving nothing by the patch
 except = [
   "_13297_",
   "_16206_",
@@ -86,17 +86,24 @@ except = [
   "_16906_",
   "_16907_",
   "_16908_",
+  "_16909_",
+  "_16910_",
+  "_16911_",
+  "_16912_",
+  "_16913_",
   "_16914_",
   "_16915_",
   "_16916_",
   "_16917_",
   "_16918_",
   "_16919_",
+  "_16920_",
   "_16921_",
   "_16922_",
   "_16923_",
   "_16924_",
   "_16925_",
+  "_16926_",
   "_16927_",
   "_16928_",
   "_16929_",
@@ -106,6 +113,7 @@ except = [
   "_16933_",
   "_16934_",
   "_16935_",
+  "_16936_",
   "_16937_",
   "_16938_",
   "_16939_",
@@ -113,12 +121,15 @@ except = [
   "_16941_",
   "_16942_",
   "_16943_",
+  "_16944_",
+  "_16945_",
   "_16946_",
   "_16947_",
   "_16948_",
   "_16949_",
   "_16950_",
   "_16951_",
+  "_16952_",
   "_16953_",
   "_16954_",
   "_16955_",
@@ -127,12 +138,15 @@ except = [
   "_16959_",
   "_16960_",
   "_16961_",
+  "_16962_",
   "_16963_",
   "_16964_",
   "_16965_",
   "_16966_",
+  "_16967_",
   "_16968_",
   "_16969_",
+  "_16970_",
   "_16971_",
   "_16972_",
   "_16973_",
@@ -140,6 +154,7 @@ except = [
   "_16975_",
   "_16976_",
   "_16977_",
+  "_16978_",
   "_16979_",
   "_16980_",
   "_16981_",
@@ -152,9 +167,11 @@ except = [
   "_16988_",
   "_16989_",
   "_16990_",
+  "_16991_",
   "_16992_",
   "_16993_",
   "_16994_",
+  "_16995_",
   "_16996_",
   "_16997_",
   "_16998_",
@@ -164,6 +181,7 @@ except = [
   "_17002_",
   "_17003_",
   "_17004_",
+  "_17005_",
   "_17006_",
   "_17007_",
   "_17008_",
@@ -173,6 +191,7 @@ except = [
   "_17012_",
   "_17013_",
   "_17014_",
+  "_17015_",
   "_17016_",
   "_17017_",
   "_17018_",
@@ -182,6 +201,7 @@ except = [
   "_17022_",
   "_17023_",
   "_17024_",
+  "_17025_",
   "_17026_",
   "_17027_",
   "_24588_",
@@ -197,6 +217,7 @@ except = [
   "_24598_",
   "_24599_",
   "_24600_",
+  "place4371",
   "place4976",
 ]
 reason = "the old fan-in cones of the changed registers and of the slices' hold pins drive nothing once the patch is in and are removed"
