@@ -134,9 +134,12 @@ eco-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing FLAT=$(ECO_CHECKS)/flat \
 	  FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/@CORNER@.spef
 
+# The excerpt exits 1 where the reports leave items unshown, as release 1.1's did for the
+# same 8 items (runs/release-02-sensor.txt); an unreadable input (2) fails
 eco-sensor-excerpt:
 	@mkdir -p $(ECO_CHECKS)
-	$(PYTHON) scripts/sensor_excerpt.py $(ECO_SIGNOFF) -o $(ECO_CHECKS)/sensor.txt
+	$(PYTHON) scripts/sensor_excerpt.py $(ECO_SIGNOFF) -o $(ECO_CHECKS)/sensor.txt; status=$$?; \
+	tail -n 1 $(ECO_CHECKS)/sensor.txt; test $$status -le 1
 
 # Parts of make signoff for the ECO, once the release's top is built
 SIGNOFF_ECO_JOBS ?= 10
