@@ -1,8 +1,9 @@
 # Hand-off views of both levels, from the signed-off databases and sign-off's own
 # outputs, each read back by the tool that uses it, and a manifest of them all. It runs
-# after make signoff (make signoff handoff runs both in order). To build the views from
-# databases that exist already without remaking a stage, name those with make -o,
-# which make handoff-keep prints:
+# after make signoff (make signoff handoff runs both in order). make handoff-views
+# builds the release's folder, make handoff-eco the ECO's, and make handoff both. To
+# build the views from databases that exist already without remaking a stage, name
+# those with make -o, which make handoff-keep prints:
 #   make handoff $(make -s handoff-keep)
 
 HANDOFF ?= $(BUILD)/handoff
@@ -10,6 +11,20 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 2 -exit
 SIGNED := $(BUILD)/signoff
+
+# The top of a folder, with its sign-off run, its flat timing and the targets that
+# make them. The ECO's folder sets them all (handoff-eco below).
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_SIGNED ?= $(SIGNED)/rfc_top
+HANDOFF_FLAT ?= $(BUILD)/checks/flat
+HANDOFF_TOP_TARGET ?= top-final
+HANDOFF_FLAT_TARGET ?= flat-timing
+
+# Release of each level's views. A file made from several levels belongs to the
+# latest of their releases.
+HANDOFF_TOP_RELEASE ?= 1.1
+HANDOFF_RELEASES = rfc_slice=1.1 thermal_droop_sensor=1.1 rfc_top=$(HANDOFF_TOP_RELEASE)
+
 HAND_SLICE := $(HANDOFF)/rfc_slice
 HAND_TOP := $(HANDOFF)/rfc_top
 HAND_SENSOR := $(HANDOFF)/thermal_droop_sensor
@@ -18,23 +33,28 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 comma := ,
 space := $(subst ,, )
 
-HANDOFF_DATABASES := $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.gds $(SLICE)/rfc_slice_final.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/rfc_slice_final_$(corner).lib) \
-  $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds
+top_databases = $(addprefix $(1)/6_final.,odb def gds)
+HANDOFF_SLICE_DATABASES := $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.gds $(SLICE)/rfc_slice_final.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/rfc_slice_final_$(corner).lib)
+HANDOFF_DATABASES := $(HANDOFF_SLICE_DATABASES) $(call top_databases,$(HANDOFF_TOP))
 
 # Sign-off's outputs have no rule here. Named beside make signoff, they wait for it,
 # and without it a missing one stops the hand-off.
 FLAT_REPORTS := summary.txt $(foreach session,func_ss func_ff shift_ss shift_ff,$(session).summary $(session).rpt)
-SIGNED_FILES := $(SIGNED)/rfc_slice/report.json $(SIGNED)/rfc_top/report.json \
-  $(foreach level,rfc_slice rfc_top,$(foreach corner,$(HANDOFF_CORNERS),$(SIGNED)/$(level)/parasitics/$(call upper,$(corner)).spef)) \
-  $(addprefix $(BUILD)/checks/flat/,$(FLAT_REPORTS))
+SIGNED_FILES := $(SIGNED)/rfc_slice/report.json $(HANDOFF_TOP_SIGNED)/report.json \
+  $(foreach folder,$(SIGNED)/rfc_slice $(HANDOFF_TOP_SIGNED),$(foreach corner,$(HANDOFF_CORNERS),$(folder)/parasitics/$(call upper,$(corner)).spef)) \
+  $(addprefix $(HANDOFF_FLAT)/,$(FLAT_REPORTS))
 
 $(SIGNED_FILES): | $(filter signoff,$(MAKECMDGOALS))
 	@test -f $@ || { echo "Missing $@: run make signoff first"; exit 1; }
 
+# The ECO's databases too. ECO is defined in flow/eco.mk, which is read after this
+# file, so the list is expanded late.
+HANDOFF_KEEP = $(HANDOFF_DATABASES) $(call top_databases,$(ECO))
+
 .PHONY: handoff-keep
 handoff-keep:
-	@echo $(addprefix -o ,$(HANDOFF_DATABASES))
+	@echo $(addprefix -o ,$(HANDOFF_KEEP))
 
 # Manifest row of the file $(1): level, corner or mode, what made it and a note. The
 # arguments hold no commas or single quotes.
@@ -57,8 +77,8 @@ TOP_EMPTY := $(SLICE_EMPTY) thermal_droop_sensor
 $(HAND_SLICE)/gds/rfc_slice.gds: $(SLICE)/6_final.gds
 	$(call copy,rfc_slice,all,make slice-final,empty cells without layout: $(SLICE_EMPTY))
 
-$(HAND_TOP)/gds/rfc_top.gds: $(TOP)/6_final.gds
-	$(call copy,rfc_top,all,make top-final,slices merged; empty cells without layout: $(TOP_EMPTY))
+$(HAND_TOP)/gds/rfc_top.gds: $(HANDOFF_TOP)/6_final.gds
+	$(call copy,rfc_top,all,make $(HANDOFF_TOP_TARGET),slices merged; empty cells without layout: $(TOP_EMPTY))
 
 # Abstracts: the slice's that the top was built on, and the block's from its final
 # database, which write_netlists.tcl writes with the netlists
@@ -82,7 +102,7 @@ $(call netlists,rfc_slice) &: $(SLICE)/6_final.odb scripts/handoff/write_netlist
 	  > $(HANDOFF)/logs/netlists_rfc_slice.log 2>&1 || { tail -n 20 $(HANDOFF)/logs/netlists_rfc_slice.log; exit 1; }
 	$(call netlist_rows,rfc_slice,$<)
 
-$(call netlists,rfc_top) $(HAND_TOP)/lef/rfc_top.lef &: $(TOP)/6_final.odb scripts/handoff/write_netlists.tcl
+$(call netlists,rfc_top) $(HAND_TOP)/lef/rfc_top.lef &: $(HANDOFF_TOP)/6_final.odb scripts/handoff/write_netlists.tcl
 	@mkdir -p $(HANDOFF)/logs $(HAND_TOP)/lef
 	CHECKPOINT=$< OUT=$(HAND_TOP)/netlist ABSTRACT=$(HAND_TOP)/lef/rfc_top.lef $(HANDOFF_OPENROAD) \
 	  scripts/handoff/write_netlists.tcl > $(HANDOFF)/logs/netlists_rfc_top.log 2>&1 \
@@ -95,7 +115,7 @@ $(call netlists,rfc_top) $(HAND_TOP)/lef/rfc_top.lef &: $(TOP)/6_final.odb scrip
 $(HAND_SLICE)/spef/rfc_slice_%.spef: $(SIGNED)/rfc_slice/parasitics/%.spef
 	$(call copy,rfc_slice,$*,sign-off extraction)
 
-$(HAND_TOP)/spef/rfc_top_%.spef: $(SIGNED)/rfc_top/parasitics/%.spef
+$(HAND_TOP)/spef/rfc_top_%.spef: $(HANDOFF_TOP_SIGNED)/parasitics/%.spef
 	$(call copy,rfc_top,$*,sign-off extraction)
 
 $(HAND_SLICE)/sdc/rfc_slice_%.sdc: flow/constraints/rfc_slice_%.sdc
@@ -146,8 +166,8 @@ define block_view_rows
 endef
 
 # Flat timing across both levels from sign-off's own checks (make flat-timing)
-$(HANDOFF)/timing/flat/%: $(BUILD)/checks/flat/%
-	$(call copy,rfc_top and rfc_slice,$(if $(filter summary.txt,$*),func and shift at ss and ff,$(subst _, at ,$(basename $*))),make flat-timing)
+$(HANDOFF)/timing/flat/%: $(HANDOFF_FLAT)/%
+	$(call copy,rfc_top and rfc_slice,$(if $(filter summary.txt,$*),func and shift at ss and ff,$(subst _, at ,$(basename $*))),make $(HANDOFF_FLAT_TARGET))
 
 HAND_VIEWS := $(HAND_SLICE)/gds/rfc_slice.gds $(HAND_TOP)/gds/rfc_top.gds \
   $(HAND_SLICE)/lef/rfc_slice.lef $(HAND_TOP)/lef/rfc_top.lef \
@@ -193,14 +213,14 @@ endef
 # Sign-off's verdicts, and every source of the views as sign-off read it
 SIGNED_SOURCES := $(SLICE)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/rfc_slice_final.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/rfc_slice_final_$(corner).lib views/thermal_droop_sensor_$(corner).lib) \
-  $(TOP)/6_final.odb $(TOP)/6_final.gds \
+  $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds \
   $(foreach mode,$(HANDOFF_MODES),flow/constraints/rfc_slice_$(mode).sdc flow/constraints/rfc_top_$(mode).sdc)
 
-$(HAND_CHECKS)/signed.txt: $(SIGNED)/rfc_slice/report.json $(SIGNED)/rfc_top/report.json $(SIGNED_SOURCES) \
+$(HAND_CHECKS)/signed.txt: $(SIGNED)/rfc_slice/report.json $(HANDOFF_TOP_SIGNED)/report.json $(SIGNED_SOURCES) \
   scripts/handoff/signed_inputs.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff/signed_inputs.py --report $(SIGNED)/rfc_slice/report.json \
-	  --report $(SIGNED)/rfc_top/report.json $(SIGNED_SOURCES) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	  --report $(HANDOFF_TOP_SIGNED)/report.json $(SIGNED_SOURCES) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@cat $@.new; mv $@.new $@
 	$(call row,$@,rfc_slice and rfc_top,all,scripts/handoff/signed_inputs.py,)
 
@@ -208,23 +228,23 @@ $(HAND_CHECKS)/signed.txt: $(SIGNED)/rfc_slice/report.json $(SIGNED)/rfc_top/rep
 # read from the committed file and not named as a prerequisite, since its rule would
 # rebuild it from the top's power grid.
 $(HAND_CHECKS)/lef.txt: $(HAND_SLICE)/lef/rfc_slice.lef $(HAND_TOP)/lef/rfc_top.lef $(SLICE)/6_final.def \
-  $(TOP)/6_final.def scripts/handoff/read_lef.tcl
+  $(HANDOFF_TOP)/6_final.def scripts/handoff/read_lef.tcl
 	@mkdir -p $(@D)
 	{ env LEF=$(HAND_SLICE)/lef/rfc_slice.lef DEF=$(SLICE)/6_final.def MACRO=rfc_slice SUPPLIES=VDD,VSS \
 	    $(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl && \
-	  env LEF=$(HAND_TOP)/lef/rfc_top.lef DEF=$(TOP)/6_final.def MACRO=rfc_top SUPPLIES=VDD,VSS,VDD_SENSOR \
+	  env LEF=$(HAND_TOP)/lef/rfc_top.lef DEF=$(HANDOFF_TOP)/6_final.def MACRO=rfc_top SUPPLIES=VDD,VSS,VDD_SENSOR \
 	    BUMPS=signoff/rfc_top.bumps.toml $(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl; } \
 	  | grep -v '^\[INFO' > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@cat $@.new; mv $@.new $@
 	$(call row,$@,rfc_slice and rfc_top,all,scripts/handoff/read_lef.tcl,)
 
 $(HAND_CHECKS)/gds.txt: $(HAND_SLICE)/gds/rfc_slice.gds $(HAND_TOP)/gds/rfc_top.gds $(SLICE)/6_final.def \
-  $(TOP)/6_final.def scripts/handoff/read_gds.py
+  $(HANDOFF_TOP)/6_final.def scripts/handoff/read_gds.py
 	@mkdir -p $(@D)
 	{ klayout -zz -r scripts/handoff/read_gds.py -rd gds=$(HAND_SLICE)/gds/rfc_slice.gds \
 	    -rd def_file=$(SLICE)/6_final.def -rd top=rfc_slice -rd empty=$(subst $(space),$(comma),$(SLICE_EMPTY)) && \
 	  klayout -zz -r scripts/handoff/read_gds.py -rd gds=$(HAND_TOP)/gds/rfc_top.gds \
-	    -rd def_file=$(TOP)/6_final.def -rd top=rfc_top -rd empty=$(subst $(space),$(comma),$(TOP_EMPTY)); } \
+	    -rd def_file=$(HANDOFF_TOP)/6_final.def -rd top=rfc_top -rd empty=$(subst $(space),$(comma),$(TOP_EMPTY)); } \
 	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@cat $@.new; mv $@.new $@
 	$(call row,$@,rfc_slice and rfc_top,all,scripts/handoff/read_gds.py,)
@@ -263,10 +283,31 @@ define view_check_rows
 
 endef
 
-# Manifest, rewritten on every run because the commit may have moved
+# Manifest, rewritten on every run because the commit may have moved. The ECO's folder
+# inside this one has a manifest of its own.
 HAND_CHECK_FILES := $(HAND_CHECKS)/signed.txt $(HAND_CHECKS)/timing/summary.txt $(HAND_CHECKS)/lef.txt \
   $(HAND_CHECKS)/gds.txt $(HAND_VIEW_CHECK)/summary.txt
 
-.PHONY: handoff
-handoff: $(HAND_VIEWS) $(HAND_CHECK_FILES) scripts/handoff/manifest.py
-	@$(PYTHON) scripts/handoff/manifest.py $(HANDOFF)
+.PHONY: handoff handoff-views handoff-eco
+handoff-views: $(HAND_VIEWS) $(HAND_CHECK_FILES) scripts/handoff/manifest.py
+	@$(PYTHON) scripts/handoff/manifest.py $(HANDOFF) $(addprefix --release ,$(HANDOFF_RELEASES)) \
+	  $(addprefix --exclude ,$(filter $(HANDOFF)/%,$(HANDOFF_ECO)))
+
+# ECO 1 (release 1.2) in a folder of its own: the same rules on the ECO's top, its
+# sign-off run and its flat timing, with release 1.1's slice and sensor views. Make
+# passes no -o on to a submake, so every database is named to it again, and the
+# submake never remakes a stage. Under make handoff the ECO's folder waits for the
+# release's, to keep to three sessions at a time.
+HANDOFF_ECO ?= $(HANDOFF)/eco1
+HANDOFF_ECO_SETTINGS = HANDOFF=$(HANDOFF_ECO) HANDOFF_ECO=$(HANDOFF_ECO) HANDOFF_TOP=$(ECO) \
+  HANDOFF_TOP_SIGNED=$(ECO_SIGNOFF) HANDOFF_FLAT=$(ECO_CHECKS)/flat HANDOFF_TOP_RELEASE=1.2 \
+  HANDOFF_TOP_TARGET=eco-final HANDOFF_FLAT_TARGET=eco-flat-timing
+
+handoff-eco: $(HANDOFF_SLICE_DATABASES) $$(call top_databases,$$(ECO)) | $(filter signoff,$(MAKECMDGOALS)) \
+  $(if $(filter handoff,$(MAKECMDGOALS)),handoff-views)
+	@for file in $(call top_databases,$(ECO)); do \
+	  test -f $$file || { echo "Missing $$file: run make eco-final first"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_ECO_SETTINGS) $(addprefix -o ,$(HANDOFF_KEEP))
+
+handoff: handoff-views handoff-eco
