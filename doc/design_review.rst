@@ -15,7 +15,9 @@ applied by ``make eco-sources``, where all 12 runs pass and the ``over_temperatu
 (``--only lock,design,bench,mutants``, same tree) catches 29 of 30 drawn mutants and 20 of 20 in control logic, and
 its one survivor is ``coefficient_valid``'s reset in ``forward_transform``, as in the release. None of its draws fell
 in ``TEMP_LIMIT`` or ``over_temperature_q``, so 13 hand-made faults there and in ``admission`` were simulated on
-scratch copies of the RTL, and every one fails the ``over_temperature`` run. No ECO netlist has been checked yet.
+scratch copies of the RTL, and every one fails the ``over_temperature`` run. The ECO's layout rows cite
+``runs/eco1-01.rst``: on the release-03 build, ``signoff run signoff/rfc_top_eco1.toml --record`` gives
+``SIGNOFF PASS`` with ``equiv``, ``bench``, ``gatesim`` and ``goals`` passing.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +196,8 @@ scratch copies of the RTL, and every one fails the ``over_temperature`` run. No 
      - The enable is bit 15. Bits [31:16] stay unread.
      - over_temperature (write, read back and enable through ``TEMP_LIMIT[15]``, a write of bit 31 that enables
        nothing); scan shift simulation through every chain of the ECO netlist
-     - passes: ECO bench on ``3e4e7db`` (over_temperature). Scan shift simulation of the ECO netlist not run yet
-       (its run record will be ``runs/eco1-*.rst``)
+     - passes: ECO bench on ``3e4e7db`` (over_temperature); scan shift simulation of the ECO's final netlist, 40
+       chains and 33,593 flops (``runs/eco1-01.rst``)
    * - E2
      - The new term of ``hold`` is combinational to the four slices' ``hold`` pins, so an ECO that copies only the
        register cones leaves the old gate in place. With ``HOLDOFF`` = 0 and a code over an enabled threshold,
@@ -205,7 +207,8 @@ scratch copies of the RTL, and every one fails the ``over_temperature`` run. No 
      - the ECO's equivalence check (macro inputs); over_temperature (stop figure with ``HOLDOFF`` = 0 and non-zero)
      - passes: ECO bench on ``3e4e7db`` (``over_temperature_stop_cycles`` 2). On an RTL copy whose ``hold`` omits
        ``over_temperature_q`` the run fails with 488 errors (write blocks entering from edge k + 7 with
-       ``HOLDOFF`` = 0). Equivalence check not run yet (no ECO netlist)
+       ``HOLDOFF`` = 0). The ECO's ``equiv`` passes on the final netlist, macro inputs included (``runs/eco1-01.rst``);
+       a first ECO whose patch missed a register-port decode failed it on 14 registers
    * - E3
      - Only cells and routing were bounded, and the testbench cannot see edge k, at which the code or the
        ``TEMP_LIMIT`` write is stored inside the design.
@@ -214,7 +217,8 @@ scratch copies of the RTL, and every one fails the ``over_temperature`` run. No 
        sign-off bounds ``bench_over_temperature_stop_cycles`` at 4.
      - over_temperature (the figure under its goal, on RTL and on the ECO netlist in gatesim)
      - passes on RTL: 2 against 4, ECO bench on ``3e4e7db``, with edge k for both triggers matching the design's
-       store edges in a probe run. Gatesim of the ECO netlist not run yet
+       store edges in a probe run; the ECO's sign-off runs it on the synthesis and the final netlist (gatesim) and
+       judges the figure under its goal (``runs/eco1-01.rst``)
    * - E4
      - A ``TEMPERATURE`` read whose data is taken one edge after a new code is stored (threshold 0x200 enabled,
        last code 0x1FF, code 0x200 stored at edge k, data taken at k + 1) returns code 0x200 with bit 30 still 0.

@@ -178,3 +178,25 @@ the GDS of each level (``make pictures``, generated files).
      -
      -
      - ``transform-unit-01.rst``
+   * - eco1-01
+     - top (ECO 1)
+     - 1393301 build (development), then 25ccd13 with the stages of c93603b on the release-03 build
+     - patch of the released top to GDS; ``signoff run --record`` of ``rfc_top_eco1`` (PASS); own scripts and flat timing pass
+     - +5.9
+     - 0
+     - +3.7
+     - 0 (global route)
+     - 0
+     - 2,956 (spine cells)
+     - ``eco1-01.rst``
+   * - release-03
+     - both and ECO 1
+     - b053524 (clean make signoff of both levels), e87230d (ECO's release sign-off)
+     - clean checkout to GDS, ``--release`` PASS at both levels; ECO 1 on that build; hand-off of both releases
+     - +12.1 (slice), +5.8 (top), +5.9 (ECO)
+     - 0
+     - +3.5 (slice), +3.8 (top), +3.7 (ECO)
+     - 0 (global route)
+     - 0
+     - 5,467 (slice), 2,940 and 2,956 (spine cells)
+     - ``release-03.rst``

@@ -10,25 +10,40 @@ block is built in ASAP7 at 1066.7 MHz (937.5 ps), with 12 SRAMs in all, three in
 ![Routed block from its GDS (signal layers M1 to M7, the M8 and M9 straps faint)](runs/rfc_top_layout.png)
 
 The full routed picture with every metal is `runs/rfc_top_routed.png`, the placed block (four slice abstracts around
-the spine, the sensor in the middle) is `runs/rfc_top_placed.png`, and the routed slice is `runs/rfc_slice_routed.png`.
+the spine, the sensor in the middle) is `runs/rfc_top_placed.png`, and the routed slice is `runs/rfc_slice_routed.png`. The spine around ECO 1's new cells (red) is
+`runs/eco1_spine.png`.
 
 The specification, the interface and the review of the plan are in `doc/`. `runs/` keeps the run table and a
 record of each run that decided something.
 
 ## Status
 
-Release 1.1 is commit `d16eda8`, with the flows of `1393301`. `make signoff` ran end to end from a clean checkout
-of `ee23497` with an empty `build/` in 1 h 45 min: both levels to GDS with every ECO stage, `signoff run --release`
-with `SIGNOFF PASS` at both levels (slice 29 checks, top 30), and every own script, flat timing included
-(`runs/release-02.rst`). Commit `1393301` then states the sensor's 8 ns pulse width at `ref_clk` in the top's SDC,
-which OpenSTA had taken as 0. On that commit make rebuilt the top from placement (its final netlist and DEF byte for
-byte as before), the sign-off ran again with `--record` and then with `--release`, and both levels give
-`SIGNOFF PASS` on `d16eda8` with the same figures; the own scripts and flat timing pass on that build. `make handoff`
-built the hand-off views from it and read each back. `signoff/pending` is absent, since no sign-off item is open.
-The figures are in `runs/signoff.csv`.
+Release 1.2 is commit `e87230d`, with the ECO's flows of `c93603b`: release 1.1 with ECO 1, the over-temperature
+hold (`doc/specification.rst`, ECO 1), which adds `TEMP_LIMIT` at 0x0010 and a registered over-temperature flag
+that joins the droop alarm in every slice's `hold`. It is made as an ECO on the released top's final database
+(`eco/`, `flow/eco/`, `flow/eco.mk`), with its own sign-off configuration (`signoff/rfc_top_eco1.toml`). The slices
+and the release's RTL, bench and databases are unchanged.
+
+Release run (`runs/release-03.rst`): `make -j 3 -k signoff SIGNOFF_FLAGS=--release` ran in a clean checkout of
+`b053524` with an empty `build/` from 00:30 to 02:22 UTC. Both release levels rebuilt byte for byte as release 1.1
+(slice DEF, top database) and give `SIGNOFF PASS` under `--release` (slice 29 checks, top 30), with the own scripts
+and flat timing passing. The ECO's part stopped there at a missing prerequisite. After the fixes of `fc5e71b` to
+`c93603b` (`runs/eco1-01.rst`), make rebuilt the ECO on that build from its synthesis to the GDS in 36 minutes,
+and its own scripts and flat timing pass. `signoff run signoff/rfc_top_eco1.toml --record` gave `SIGNOFF PASS` (30
+checks), and the run with `--release` on `e87230d` gives `SIGNOFF PASS` (31 checks, the record compared). `make
+handoff` built both releases' views on that build and read each back.
+
+Release 1.1 is commit `d16eda8` (`runs/release-02.rst`); its figures stand beside the ECO's below.
+`signoff/pending` is absent. The figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Clock, SS 0.63 V 100 C with OCV, ECO 1 (release 1.2) | 937.5 ps | top +5.9 ps (sign-off); flat +6.4 ps | release-03 (ECO on `25ccd13`) |
+| Hold, SS and FF, ECO 1 (release 1.2) | no violation | top +3.7 ps at FF in both modes; flat +3.7 ps | release-03 |
+| Over-temperature to last block entering a transform, ECO 1 | at most 4 cycles | 2 (RTL and both netlists) | bench, test=over_temperature |
+| ECO 1 cells added, removed, moved | plan estimate 60 to 120 added, none moved | 360 added (goal 400), 215 removed, 0 moved, 0 resized | release-03, [frozen] check |
+| ECO 1 nets rerouted | (own goal 4,000) | 3,156 | release-03 |
+| Static IR drop, ECO 1 | 2% per rail (1.7% top) | VDD 1.43%, VSS 1.59%, VDD_SENSOR 0.83% | release-03 |
 | Clock, SS 0.63 V 100 C with OCV | 937.5 ps | slice +12.1 ps; top +5.8 ps (sign-off on the slice's views) | release-02 (`d16eda8`) |
 | Hold, SS and FF, 8 ps uncertainty | no violation | slice +3.5 ps (func and shift); top +3.8 ps at FF in both modes (sign-off) | release-02 (`d16eda8`) |
 | Flat timing, both levels (own check) | no violation | setup +6.0 ps (func SS), hold +3.8 ps (FF, both modes) | release-02 (`make signoff` on `ee23497` and on `1393301`) |
@@ -75,8 +90,9 @@ gate, and is run again on a copy of the RTL without that reset, where it must fa
 Closed: the specification and interface document, the model and its vectors, the full RTL of both levels, the
 bench with its mutants and coverage, both levels to GDS with `SIGNOFF PASS`, the slice's views checked against its
 netlist, flat timing across both levels, the clock reports and the scan shift simulations of both routed levels, the
-four-state reset check, the bump map for the top's IR analysis, and one `make signoff` end to end from a clean
-checkout.
+four-state reset check, the bump map for the top's IR analysis, one `make signoff` end to end from a clean
+checkout (release 1.1), and ECO 1 on the released top with `SIGNOFF PASS` of its own configuration, its own
+scripts and flat timing (release 1.2).
 
 Open:
 - The sign-off's `slack` item judges the sensor's pulse width at `ref_clk` against the Liberty arc's stored 0, not
@@ -93,8 +109,20 @@ Open:
   on a 25 um array, so the chip's bump plan needs its own IR analysis (`doc/sensor.rst`).
 - The scan ports have no pin station, and in flat timing the spine's side of their budget is over its share by up to
   726 ps in shift, with flat slack above 5.5 ns (`doc/partition.rst`).
-- The flow scripts of the two levels repeat some report and repair blocks (found by the repository's duplicate
-  check); they are left as plain command sequences.
+- The flow scripts' repeated timing reports are procs now (`flow/common/reports.tcl`); their repeated stage
+  openings and the finish, tree and route command sequences that change the database stay as plain commands.
+- ECO 1 adds 360 cells where the plan estimated 60 to 120: the patch copies whole cones from the resynthesized
+  netlist down to existing nets, and synthesis restructured the read multiplexer and the hold-off counter around the
+  new terms. No smaller patch was tried (`runs/eco1-01.rst`).
+- The ECO's routing reroutes the nets around the new cells as well as the changed ones (3,156 nets), since the
+  router otherwise stopped on a released pin (DRT-1231); the cause inside the router was not found.
+- ECO 1 was built in the release-03 build on later commits than the clean checkout, after its part had stopped
+  at a missing prerequisite, so the release 1.2 run is not one `make signoff` from a clean checkout in one piece
+  (`runs/release-03.rst`).
+- After the ECO the clock report's `core_clk` insertion at SS is 6 to 7 ps above the release's, with the tree's
+  buffers unchanged; the cause was not examined.
+- The over-temperature test can't place a `TEMP_LIMIT` write and a new code at the same core edge with the clock
+  phases it needs for the E4 read, so that case stands in the interface document only (`doc/design_review.rst`).
 
 ## Building and testing
 
@@ -108,8 +136,10 @@ The test command, run by CI, is:
 
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
-four-state reset check, the forward transform's unit bench, and the top's synthesis with its early sign-off. It took
-6 minutes on a clean clone with an empty HOME on an idle machine (commit `ad14f7a`, 12 steps passed), 7.5 beside the
+four-state reset check, the forward transform's unit bench, the top's synthesis with its early sign-off, and ECO 1's
+patched sources with `signoff run --only lock,design,bench` of its configuration. It took 6 minutes on a clean clone
+with an empty HOME beside the ECO's routing (commit `f30cde9`, 14 steps passed), 6 on an idle machine (commit
+`ad14f7a`, 12 steps passed), 7.5 beside the
 slice's routing (commit `a3179f4`), 13 on commit `1089af4`, 11 on an idle machine (commit `8a501ad`) and 16 while
 the top's sign-off ran (commit `93950e8`).
 
@@ -130,10 +160,14 @@ Other targets:
 | `make flat-timing` | flat timing of the top with its four slices, from both levels' sign-off netlists and SPEF, ports referenced as in the top's own session |
 | `make view-check` | the routed slice's timing views against its netlist and SPEF, at SS and FF |
 | `make clock-report` | insertion delay, skew and slew of each clock of a routed level |
-| `make signoff` | both levels to GDS, sign-off of the slice and then the top, and the project's own scripts (view check, flat timing, clock report, scan shift simulation, reset check, floorplan check, cell mix) |
+| `make signoff` | both levels to GDS, sign-off of the slice and then the top, the project's own scripts (view check, flat timing, clock report, scan shift simulation, reset check, floorplan check, cell mix), and ECO 1 with its sign-off and own scripts |
 | `make reset-xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make transform-unit` | unit bench of the forward transform in Icarus, on `rtl/` and on a copy without the reset of `coefficient_valid`, which it must fail |
 | `make pictures` | the layout pictures in `runs/` |
-| `make handoff` | after `make signoff`, the hand-off views of both levels with a manifest, each read back, in `build/handoff/` (`make handoff $(make -s handoff-keep)` keeps the databases as they are); see `doc/integration.rst` |
+| `make eco-sources`, `make eco-synth` | ECO 1's patched RTL and bench (`build/rfc_top_eco1/src`) and its synthesis |
+| `make eco` | ECO 1 on the released top's final database: patch, placement, scan, clock, routing, timing, fill and GDS (`build/rfc_top_eco1/6_final.*`) |
+| `make eco-checks`, `make eco-flat-timing`, `make eco-sensor-excerpt` | the own scripts on the ECO's database, flat timing and the sensor excerpt from its sign-off run |
+| `make eco-frozen` | the [frozen] table of the ECO's sign-off from its patch stage (`signoff/rfc_top_eco1.frozen.toml`, committed) |
+| `make handoff` | after `make signoff`, the hand-off views with a manifest, each read back: release 1.1 in `build/handoff/` and ECO 1 in `build/handoff/eco1/` (`make handoff $(make -s handoff-keep)` keeps the databases as they are); see `doc/integration.rst` |
 
 `build/` holds every generated file and is never committed.
