@@ -110,7 +110,8 @@ Open:
 - The scan ports have no pin station, and in flat timing the spine's side of their budget is over its share by up to
   726 ps in shift, with flat slack above 5.5 ns (`doc/partition.rst`).
 - The flow scripts' repeated timing reports are procs now (`flow/common/reports.tcl`); their repeated stage
-  openings and the finish, tree and route command sequences that change the database stay as plain commands.
+  openings and the finish, tree and route command sequences that change the database stay as plain commands, and
+  the ECO's GDS rule and layout-picture boxes repeat the top's (`flow/eco.mk`, `scripts/eco_picture.tcl`).
 - ECO 1 adds 360 cells where the plan estimated 60 to 120: the patch copies whole cones from the resynthesized
   netlist down to existing nets, and synthesis restructured the read multiplexer and the hold-off counter around the
   new terms. No smaller patch was tried (`runs/eco1-01.rst`).
