@@ -138,8 +138,8 @@ The test command, run by CI, is:
 It runs the model's tests, the sensor-view check, `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the slice through global placement with its early sign-off, floorplan check and scan shift simulation, the
 four-state reset check, the forward transform's unit bench, the top's synthesis with its early sign-off, and ECO 1's
-patched sources with `signoff run --only lock,design,bench` of its configuration. It took 6 minutes on a clean clone
-with an empty HOME beside the ECO's routing (commit `f30cde9`, 14 steps passed), 6 on an idle machine (commit
+patched sources with `signoff run --only lock,design,bench` of its configuration. It took 5.6 minutes on a clean clone
+with an empty HOME (commit `65ea51c`, 14 steps passed), 6 beside the ECO's routing (commit `f30cde9`), 6 on an idle machine (commit
 `ad14f7a`, 12 steps passed), 7.5 beside the
 slice's routing (commit `a3179f4`), 13 on commit `1089af4`, 11 on an idle machine (commit `8a501ad`) and 16 while
 the top's sign-off ran (commit `93950e8`).
