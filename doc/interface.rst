@@ -6,7 +6,9 @@ Each slice K of ``rfc_top`` (K = 0 to 3) owns one group of north ports (``northK
 group of south ports (``southK_*``) towards its x16 channel of the memory controller. The groups are independent.
 A write or read on one slice is never seen on another, and nothing is ordered between slices. The block shares only
 its clocks, resets, test pins and the register port. Below, a rule for one group is written with the slice's own
-port names (``north_wr_valid``), which are also the names on ``rfc_slice``.
+port names (``north_wr_valid``), which are also the names on ``rfc_slice``. Where the block's pins behave differently
+from the slice's ports, because of the pin station between them, the rule says so and names the pins
+(``northK_rd_ready``).
 
 This document covers release 1.1 and ECO 1, the over-temperature hold, which makes release 1.2. A row or sentence
 marked ECO 1 applies from release 1.2 on, and everything unmarked applies to both. ECO 1 adds the ``TEMP_LIMIT``
@@ -145,12 +147,14 @@ Ports common to all slices.
      - in
      - 1
      -
-     - 5.0 ns, asynchronous to ``core_clk``
+     - 5.0 ns, asynchronous to ``core_clk``. May stop while no register access is in progress (``csr_req`` and
+       ``csr_ack`` both low). Must run during a register-port reset
    * - ``sensor_clk``
      - in
      - 1
      -
-     - 20.0 ns sensor reference, asynchronous to both
+     - 20.0 ns sensor reference, asynchronous to both. May stop, and ``TEMPERATURE`` then keeps its last code.
+       Must run during a sensor reset
    * - ``core_rst_n``
      - in
      - 1
@@ -354,7 +358,7 @@ blocks take consecutive addresses.
 1. Row 0 is sent from column 0 upwards. Its beat with ``last`` sets the group's width W (beats a row) to that
    column + 1. If row 0 reaches column 63 without ``last``, the row ends there and W = 64.
 2. Rows 1, 2 and 3 follow with W beats each. A row always ends after W beats, whatever its ``last`` flags say.
-3. The beat at column c of any row must carry address B + 2c.
+3. The beat at column c of any row must carry address B + 2c. Addresses wrap at 2^32.
 4. When row 3's last beat is taken the group is complete. The slice then writes 2W segments south, column by column
    with the left block first, so the addresses run from B to B + 2W - 1 in that order.
 
@@ -368,10 +372,12 @@ while no group is open (after a reset, or after a group completed, until the nex
 in ``DROPPED_BEATS_K``, one count per beat. A beat with ``first`` while a group is partly filled starts a new group in
 the same half. The partial group is discarded and not counted.
 
-The slice takes one beat a cycle while a line-buffer half is free to fill. ``north_wr_ready`` falls when both halves
-hold complete groups, one being read and one waiting, which happens when the south channel is slower than the north
-side or while ``hold`` is high. Segments are written south in group order. They are produced at one every 2 cycles,
-and after a south stall the write queue drains at up to one a cycle.
+The slice takes one beat a cycle while a line-buffer half is free to fill. Its ``north_wr_ready`` falls once both
+halves hold complete groups, one being read and one waiting, and the slice's skid buffer holds two more beats. This
+happens when the south channel is slower than the north side or while ``hold`` is high. At the block's pins the
+station takes two beats beyond that, so with 64-beat rows and the south channel stalled the block takes 516 beats
+(2 x 256 + 2 + 2) before ``northK_wr_ready`` falls. Segments are written south in group order. They are produced at
+one every 2 cycles, and after a south stall the write queue drains at up to one a cycle.
 
 Reads
 =====
@@ -380,26 +386,44 @@ Every north read the slice takes gets the next of 128 reorder slots. Slots are u
 reset and wrapping after 127. The slice sends a south read with the same address and the slot as ``south_rd_tag``,
 so south reads leave in the order the north reads were taken.
 
-A slot is outstanding from the moment it is allocated until its return is written, and it stays in use until its
-response has left. ``north_rd_ready`` is low while the next slot is still in use, so a slice holds at most 128 reads
-between request and response. It is also low during a core reset and during the drain window after one.
+A slot is outstanding from the moment it is allocated until its return is written. It is freed when it is read for
+decoding (or its return bypasses the memory), 8 edges before its response is taken at the slice's ports. The read
+tracker takes no read while the next slot is still in use, and it sees a freed slot one edge late, so the slot takes
+a new read 2 edges after it is freed at the earliest. The slice's ``north_rd_ready`` is the registered ready of its
+skid buffer, which takes two reads beyond the tracker. It is also low during a core reset and during the drain
+window after one.
+
+Counted from the edge at which a read is taken to the edge at which its response is taken, both included, a slice
+holds at most 136 reads at its own ports. That is the 128 slots, the 2 reads in the skid buffer and the 9 reads whose
+slots were freed at that edge or in the 8 before it, less 3, because the last 2 slots freed are not yet allocated
+again and the slot freed 2 edges earlier took its read from the skid buffer. At the block's pins the north read
+station holds 2 more reads and the response takes 1 edge more, and the station too has passed a read on, so the bound
+is 128 + 4 + 10 - 4 = 138. Before the first return arrives the block takes 132 reads (128 + 2 + 2).
 
 The channel may return reads in any order, each exactly once, with the slot on ``south_ret_tag``. A return to a slot
 that is outstanding is written. Any other return is dropped and counted in ``DROPPED_RETURNS_K``, and the slot is left
-as it was. That covers a slot that is not allocated, a slot whose return has already arrived and a slot whose response
-has already left. The slice cannot tell a late return from the right one once its slot has been allocated again, which
-is why the bound below is needed.
+as it was. That covers a slot that is not allocated, a slot whose return has already arrived and a slot already read
+for decoding, even while its response is still in the decoder. The slice cannot tell a late return from the right one
+once its slot has been allocated again, which is why the bound below is needed.
 
 Responses leave in the order the north reads were taken, at most one a cycle. Each carries the request's
 ``north_rd_tag`` unchanged and the decoded block of the returned segment. The tag is not interpreted, so several reads
 may carry the same tag. While ``hold`` is high no new response starts, and returns keep being written.
 
 **Drain window.** For 256 ``core_clk`` cycles after a core reset ends, counted from the first cycle in which the slice
-is out of reset, ``north_rd_ready`` stays low and every return is dropped and counted. The channel controller must
-therefore present every return at ``southK_ret`` within 240 cycles of the edge at which it took the read request on
-``southK_rd``. A read taken before the reset then always returns inside the window, including the two cycles from the
-pins to the read tracker, with margin. A return arriving after the window is treated as the return of a read issued
-after the reset.
+is out of reset, the slice's ``north_rd_ready`` stays low and every return that reaches the read tracker is dropped
+and counted. The channel controller must therefore present every return at ``southK_ret`` within 240 cycles of the
+edge at which it took the read request on ``southK_rd``. A read taken before the reset then always returns inside the
+window, including the two cycles from the pins to the read tracker, with margin. A return arriving after the window
+is treated as the return of a read issued after the reset.
+
+At the pins the window's edges are counted from edge r, the first ``core_clk`` edge that samples ``core_rst_n`` high
+(Fixed latencies, core reset delay). Returns taken at ``southK_ret`` up to edge r + 2 are ignored and not counted.
+The window drops and counts every return taken from edge r + 3 to edge r + 256, and from edge r + 257 on a return is
+written or dropped by its slot. The first read goes south on ``southK_rd`` at edge r + 263 at the earliest. The north
+read station at the pins is reset only by the core reset, so ``northK_rd_ready`` is high from edge r + 4, through the
+window. The station takes up to two reads during the window, and they wait there until it ends. They are then
+allocated and answered like any other read.
 
 Performance
 ===========
@@ -692,7 +716,9 @@ register and temperature counts to find edge k from the edges it drives.
    * - Core reset delay
      - 3
      - ``core_clk`` edges from ``core_rst_n`` to the slices and stations, in both directions (two synchronizer flops
-       and one flop per slice group)
+       and one flop per slice group). With edge e the first ``core_clk`` edge that samples ``core_rst_n`` low, the
+       reset acts at edge e + 3. No north or south ready output is high at that edge, and the valid outputs are low
+       after it. With edge r the first edge that samples it high, the logic runs normally from edge r + 3
    * - Register-port reset delay
      - 2
      - ``reg_clk`` edges from ``reg_rst_n`` to the bridge
@@ -706,3 +732,7 @@ kept outside the testbench. They hold when a synchronizer's first stage resolves
 simulation. In silicon a metastable first stage can add one ``core_clk`` edge before the store, which moves edge k
 but not the stop bound, since the bound is counted from k. The sensor model presents a requested code 2 ns after a
 ``ref_clk`` edge, so a code requested before sensor edge p is sampled at the first sampling edge after p.
+
+The edges in the core reset delay row, the drain window's edges at the pins (Reads), the bounds on reads held and the
+write beat count (Writes) follow from the stages named there. They were checked in the same way, with a probe
+simulation of the release 1.1 and ECO 1 RTL kept outside the testbench.

@@ -317,10 +317,10 @@ Decoding
 --------
 
 For a candidate format the decoder unpacks the fields by the table, sign-extends the AC values and restores each
-coefficient as ``c' = q << s``. The inverse transform is
-``x[i][j] = clamp(0, 255, (sum_{u,v} H[u][i] * H[v][j] * c'[u][v] + 8) >>> 4)``. We keep its intermediates at 18
-bits signed so that any payload, including a corrupted one, decodes without overflow. Format 6 decodes to all zeros
-and format 7 as described above.
+coefficient as ``c' = q << s``. Payload bits outside the fields, bit 60 of format 7 included, are ignored. The
+inverse transform is ``x[i][j] = clamp(0, 255, (sum_{u,v} H[u][i] * H[v][j] * c'[u][v] + 8) >>> 4)``. We keep its
+intermediates at 18 bits signed so that any payload, including a corrupted one, decodes without overflow. Format 6
+decodes to all zeros and format 7 as described above.
 
 Slice
 =====
