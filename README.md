@@ -124,6 +124,9 @@ Open:
   buffers unchanged; the cause was not examined.
 - The over-temperature test can't place a `TEMP_LIMIT` write and a new code at the same core edge with the clock
   phases it needs for the E4 read, so that case stands in the interface document only (`doc/design_review.rst`).
+- The interface document's core reset edges, the drain window's edges at the pins, the bounds on reads held (136 at
+  the slice's ports, 138 at the pins) and the write beat count (516) are derived from the RTL's stages and were
+  checked by a probe simulation outside the repository. The testbench does not check them.
 
 ## Building and testing
 
